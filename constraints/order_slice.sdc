@@ -1,0 +1,66 @@
+# CLOCKS
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+
+# TEST PINS
+# scan_en and test_mode never move within a mode: both low in func, both high in shift.
+set_case_analysis $test_pins [get_ports scan_en]
+set_case_analysis $test_pins [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set queue_macros [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $queue_macros   ;# one typical view serves every corner
+set_timing_derate -late 1.10 -cell_delay $queue_macros
+
+# DESIGN RULES
+set_max_transition 120 [current_design]
+
+# DRIVERS AND LOADS
+set channel_load 5                                         ;# 12 um of M4 and the far port buffer
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load $channel_load [all_outputs]
+
+# PORT BUDGETS
+set register_share 350                                     ;# register to pin, or pin to register, inside a partition
+set wiring_share 215                                       ;# 943 - 28 - 2 x 350, for top wires and skew between levels
+set link_delay [expr {$register_share + $wiring_share}]
+set depth_delay [expr {330 + 60}]                          ;# the top's budget plus its port buffer and channel
+set scan_delay [expr {5000 + 500}]                         ;# the top's budget plus a run to the south edge
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+
+# CLK: LINKS FROM THE CROSSBAR
+set link_inputs [get_ports {src?_valid src?_end src?_data*}]
+set_input_delay {*}$core_edge -max $link_delay $link_inputs
+set_input_delay {*}$core_edge -min 0 $link_inputs
+set_output_delay {*}$core_edge -max $link_delay [get_ports src?_credit]
+set_output_delay {*}$core_edge -min 0 [get_ports src?_credit]
+
+# CLK: DEPTH OUTPUT
+set depth_outputs [get_ports {out_valid out_data*}]
+set_input_delay {*}$core_edge -max $depth_delay [get_ports out_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports out_ready]
+set_output_delay {*}$core_edge -max $depth_delay $depth_outputs
+set_output_delay {*}$core_edge -min 0 $depth_outputs
+
+# CLK: RESET AND STATUS
+set status_outputs [get_ports {stat_idle stat_issued*}]
+set_input_delay {*}$core_edge -max $link_delay [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set_output_delay {*}$core_edge -max $link_delay $status_outputs
+set_output_delay {*}$core_edge -min 0 $status_outputs
+
+# CLK: SCAN
+# Outside shift the chains still end at timed scan pins, so func mode times the
+# scan ports like the links.
+set scan_ports_delay [expr {$test_pins ? $scan_delay : $link_delay}]
+set_input_delay {*}$core_edge -max $scan_ports_delay [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max $scan_ports_delay [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

@@ -1,0 +1,2 @@
+set core_period 943
+set test_pins 0

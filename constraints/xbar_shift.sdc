@@ -1,0 +1,2 @@
+set core_period 10000
+set test_pins 1
