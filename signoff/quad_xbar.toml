@@ -1,0 +1,88 @@
+include = "signoff/quad_xbar.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/quad_xbar/synth/quad_xbar.v"
+def = "build/quad_xbar/final.def"
+gds = "build/quad_xbar/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/quad_xbar_func.sdc", "constraints/quad_xbar.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/quad_xbar_shift.sdc", "constraints/quad_xbar.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "order_slice"
+lef = "build/order_slice/views/order_slice.lef"
+gds = "build/order_slice/final.gds"
+lib = { slow = "build/order_slice/views/order_slice_slow.lib", typical = "build/order_slice/views/order_slice_typical.lib", fast = "build/order_slice/views/order_slice_fast.lib" }
+
+[[macro]]
+name = "xbar"
+lef = "build/xbar/views/xbar.lef"
+gds = "build/xbar/final.gds"
+lib = { slow = "build/xbar/views/xbar_slow.lib", typical = "build/xbar/views/xbar_typical.lib", fast = "build/xbar/views/xbar_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets from outside, released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester controls both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_apb_regs.u_core_reset_sync.*"]
+reason = "core reset seen by the APB side, to end core-register accesses with an error"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request_q"]
+reason = "four-phase request from the APB side to the core side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack_q"]
+reason = "four-phase acknowledge from the core side to the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.operation_q", "u_apb_regs.tile_size_q", "u_apb_regs.slice_map_q"]
+reason = "held stable from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.read_holding_q"]
+reason = "loaded before the acknowledge rises and held until the request falls"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# Partition budgets are derived from the top's in the specification, section Port budgets.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
