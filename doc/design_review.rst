@@ -1,0 +1,99 @@
+=============
+Design review
+=============
+
+The plan was worked through concrete cases before design work started, and
+it was corrected for each fault found. Each row gives the failing case, its
+severity, the fix and what covers it. The testbench runs are named by their
+plusargs, and the two Murphi models run under ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 31 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After source 0 sends only markers up to 2180, quad 2184 enters an
+       empty queue, the bound falls back to the last issued 100 for three
+       cycles, and quad 2185 issues before 2184.
+     - high
+     - A floor register per source, loaded with the sequence of a quad
+       counted into an empty queue and with each issued sequence, so the
+       bound never moves backward.
+     - ``+test=stale_bound`` against the reference model, and the slice
+       pipeline model with a small sequence space and the refill gap.
+   * - R2
+     - Engines 1 to 3 end culled primitives up to 2047 while primitive 0
+       waits, every slice holds ``bound[3] = 2051``, ``older(0, 2051)`` is
+       false, and quad 0 never issues.
+     - high
+     - Engines keep the span at 2044 or less, which the testbench asserts.
+     - ``+test=span_limit``, which stalls one depth slice until the span
+       limit with a watchdog on the outputs, and the message model with its
+       sequence space scaled down and the engines run to the limit.
+   * - R3
+     - With a marker as a beat of its own, a primitive of *Q* quads costs
+       *Q* + 1 beats, which caps one-quad primitives at 0.5 quads a cycle a
+       slice.
+     - high
+     - The marker rides on the last quad as the ``end`` bit, only a
+       primitive without quads costs a beat, and the crossbar sends the
+       other slices their markers in the same cycle.
+     - ``+test=workload``, one to eight quads a slice per primitive,
+       measured over at least 10,000 cycles in steady state
+       (``FIGURE slice_quads_per_cycle``, goal 1.0).
+   * - R4
+     - A macro clock 50 ps later than its launching registers leaves about
+       -60 ps of hold at FF on each of the 640 timed macro inputs of a
+       slice, about 2,560 buffers.
+     - high
+     - Macro clock pins about 30 ps earlier than the registers that launch
+       into them. The write path pays in setup, where it has about 500 ps,
+       and the read path gains.
+     - Fast-corner hold at the macro pins after clock tree synthesis, and
+       the hold-buffer share in the placement check. Not yet run, because it
+       needs the clock tree.
+   * - R5
+     - With the clock tree frozen, about 576 macro inputs a slice fail at
+       10 ps of hold uncertainty against an ECO cap of 570 instances, and
+       the pass-through repeaters would need 2,304 resizes against 330
+       allowed at the top.
+     - high
+     - The first stepping meets the second's figures where the ECO cannot
+       reach. The macro offset covers 10 ps, the repeaters are sized for
+       80 ps, and the base flow repairs slew toward 80 ps and hold with 5 ps
+       of extra margin where cheap.
+     - The routed base timed with the second stepping's figures, with the
+       failures of each level counted against 3% of its instances. Not yet
+       run, because it needs the routed base.
+   * - R6
+     - A status read waiting on the crossing when the synchronized core
+       reset flag rises never completes, and the stalled processor cannot
+       release the reset.
+     - medium
+     - A waiting access ends with ``apb_pslverr`` when the flag rises, and
+       after its reset the core side acts on a request only once it has
+       seen it low.
+     - ``+test=apb_core_reset``, reads and writes swept over ``pclk``
+       offsets around a core reset.
+   * - R7
+     - ``presetn`` during a copy clears the tile table and tile size, so the
+       core copies defaults or a mix of old and new bits.
+     - medium
+     - ``presetn`` clears neither the holding registers nor the request, so
+       a requested copy completes with the written values.
+     - ``+test=copy_apb_reset``, ``presetn`` swept over core-cycle offsets
+       around a copy.
+   * - R8
+     - The macro Liberty charges 1.345 pJ on each edge of ``rclk`` and
+       ``wclk``, about 5.7 mW a macro ungated, against the 1.5 mW that the
+       drop limit assumes.
+     - medium
+     - ``wclk`` and ``rclk`` gated by their enables through ``clock_gate``,
+       with the gate's delay counted in the R4 offset.
+     - Sign-off power on the sustained workload and static drop at that
+       power. Not yet run, because it needs the sign-off layout.

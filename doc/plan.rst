@@ -1,0 +1,964 @@
+=============================
+Quad crossbar: specification
+=============================
+
+Design
+======
+
+The quad crossbar carries quads from the four raster engines of the GPU to its
+four screen-interleaved depth slices, and hands each slice its quads in
+primitive order. It is built in ASAP7 as three levels:
+
+- ``xbar``, the crossbar partition, which captures the engine links, steers
+  each quad by screen tile and holds a skid FIFO per source
+- ``order_slice``, the slice partition, placed four times, which keeps a
+  reorder queue per source in SRAM macros and issues the oldest quad each
+  cycle
+- ``quad_xbar``, the top, which holds the raster link flops, the pass-through
+  bus of another block, the APB3 unit and the reset synchronizers
+
+All three levels run on the core clock ``clk`` at 1.06 GHz (0.943 ns). The APB
+unit runs on ``pclk`` at 10 ns, asynchronous to the core. Each slice delivers
+one quad per cycle in steady state.
+
+An engine sends 128-bit quad records over a credit link and marks the end of
+each primitive. The crossbar keeps the quads of each source in order, sends
+each one to its slice over one of sixteen links (one per source and slice) and
+forwards each end of primitive to all four slices as a marker. A slice writes
+each source's quads into a queue of 128 entries held in two 128x64 macros,
+prefetches the oldest entries of each queue into a small head file, and each
+cycle issues the oldest head by wrapped sequence into a two-entry output buffer
+that feeds its depth slice over valid/ready. The markers tell a slice how far
+each source has got, so a slice issues a quad as soon as no source can still
+send an older one, and never earlier.
+
+The ports and registers are specified in the interface specification, and what
+the block needs from its neighbours is in the integration notes.
+
+Parameters
+==========
+
+The parameters are constants of the package ``quad_pkg``. The partitions are
+instantiated without parameter overrides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``NUM_SOURCES``
+     - 4
+     - raster engines
+   * - ``NUM_SLICES``
+     - 4
+     - depth slices
+   * - ``QUAD_BITS``
+     - 128
+     - quad record
+   * - ``SEQ_BITS``
+     - 12
+     - primitive sequence number, wraps at 4096
+   * - ``QUEUE_DEPTH``
+     - 128
+     - reorder queue entries per source in each slice (two 128x64 macros)
+   * - ``HEAD_DEPTH``
+     - 4
+     - head-prefetch entries per source, the sizing parameter (3 to 6)
+   * - ``SKID_DEPTH``
+     - 8
+     - skid FIFO entries per source in the crossbar
+   * - ``LINK_CREDITS``
+     - 128
+     - slice credits per source and slice link at reset, equal to ``QUEUE_DEPTH``
+   * - ``PT_BITS``
+     - 576
+     - pass-through bus
+   * - ``SLICE_SCAN_CHAINS``
+     - 4
+     - scan chains of each ``order_slice``
+   * - ``XBAR_SCAN_CHAINS``
+     - 4
+     - scan chains of ``xbar``
+   * - ``TOP_CORE_CHAINS``
+     - 2
+     - top-level chains in the ``clk`` domain
+   * - ``TOP_APB_CHAINS``
+     - 1
+     - top-level chain in the ``pclk`` domain
+
+Quad record
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [127:116]
+     - ``seq``
+     - primitive sequence number, with ``seq[1:0]`` equal to the engine number
+   * - [115:112]
+     - ``target``
+     - target tag
+   * - [111:100]
+     - ``quad_y``
+     - pixel y of the quad's upper-left pixel
+   * - [99:88]
+     - ``quad_x``
+     - pixel x of the quad's upper-left pixel
+   * - [87:72]
+     - ``coverage``
+     - four pixels by four samples
+   * - [71:0]
+     - depth plane
+     - three 24-bit terms
+
+The block moves the record unchanged. A marker-only beat carries only ``seq``,
+and its other bits are never delivered.
+
+Tile steering
+=============
+
+The crossbar steers a quad once, when it is written into the skid FIFO, from
+the two active configuration registers:
+
+- ``tile_size`` (2 bits) selects tiles of 8, 16, 32 or 64 pixels
+  (8 << ``tile_size``)
+- ``tile_x = quad_x >> (3 + tile_size)`` and
+  ``tile_y = quad_y >> (3 + tile_size)``
+- ``index = {tile_y[1:0], tile_x[1:0]}`` selects one of 16 two-bit entries of
+  ``slice_map``, and the slice is ``slice_map[2*index+1 : 2*index]``
+
+The reset values are ``tile_size = 0`` (8 pixels) and
+``slice_map = 32'h934E_39E4``, whose entry for tile (x, y) is (x + y) mod 4:
+
+======  =====  =====  =====  =====
+y \\ x    0      1      2      3
+======  =====  =====  =====  =====
+0         0      1      2      3
+1         1      2      3      0
+2         2      3      0      1
+3         3      0      1      2
+======  =====  =====  =====  =====
+
+Each tile row and each tile column thus covers all four slices. The active
+registers change only through a copy from the APB holding registers, which
+waits until the core is idle and loads both registers in one cycle.
+
+Ordering rule
+=============
+
+Primitive *i* belongs to engine *i* mod 4, so ``seq[1:0]`` names the engine.
+Sequence numbers have 12 bits and wrap, and we compare them as::
+
+   older(a, b) = ((a - b) mod 4096) >= 2048
+
+Engines and crossbar
+--------------------
+
+- An engine sends its primitives in increasing wrapped sequence, and the quads
+  of one primitive in the order it wants them delivered. After a core reset
+  engine *e* starts with primitive *e*.
+- The end of a primitive is the ``end`` bit, carried on its last quad. A
+  primitive with no quads is ended by a marker-only beat (``valid`` clear,
+  ``end`` set), which carries only ``seq``. Every primitive is ended exactly
+  once, and a primitive with quads in the beat of its last quad.
+- When the crossbar pops a beat with ``end`` set, it sends the quad (if any) to
+  its slice with ``end`` set and marker-only beats to the other slices in the
+  same cycle. A marker-only entry sends marker-only beats to all four slices.
+- Markers take no link credit and no queue entry.
+- Engines keep the span between the oldest unissued primitive and the newest
+  ended one at 2044 sequences or less. The block cannot check this, and the
+  testbench asserts it. For this rule a primitive is issued once all its quads
+  have been issued, and a primitive without quads once its end beat has been
+  accepted.
+
+Slice state
+-----------
+
+For each source *u* a slice keeps:
+
+- ``marker[u]``, the sequence of the last marker counted from *u*, reset to
+  *u* - 4 mod 4096
+- ``occupancy[u]``, the number of quads of *u* counted into the queue and not
+  yet issued (0 to 128)
+- ``floor[u]``, which loads the sequence of a quad counted while
+  ``occupancy[u]`` is 0 (also when the same edge issues the last quad), and
+  loads the issued sequence on each issue from *u*
+- the head file, with the oldest entry in entry 0 and its sequence
+  ``head_seq[u]``
+
+A quad is counted, and a marker (the ``end`` bit of a counted quad, or a
+marker-only beat) sets ``marker[u]``, at the same pipeline edge, when the quad
+is written into its macro. The bound of each source is then:
+
+- ``marker[u] + 4`` while ``occupancy[u]`` is 0
+- ``head_seq[u]`` while the head file holds an entry
+- ``floor[u]`` otherwise, which covers the cycles while a quad is in the macro
+  or being read into the head file
+
+After a core reset ``bound[u]`` is *u*.
+
+Issue
+-----
+
+The head of source *s* is eligible when it is present and
+``older(bound[s], bound[u])`` holds for every other source *u*. The bound of
+*s* is then ``head_seq[s]``. Every bound of source *u* has *u* in its low two
+bits, so no two bounds are equal or 2048 apart, ``older(b, a)`` is the
+complement of ``older(a, b)``, and six comparisons decide all pairs. It follows
+that at most one head is eligible.
+
+A head issues when it is eligible and the output buffer has room, judged from
+registered state. The pop is registered, the head file shifts toward entry 0
+(or a next-head register takes over) so that the next head sequence is in a
+flop, and the slice returns one credit to the crossbar for each issued quad.
+
+Why the rule keeps order
+------------------------
+
+The rule is correct if no bound is ever newer than a quad that its source can
+still deliver to the slice. We take the three cases of the bound in turn.
+
+- ``occupancy[u]`` is 0. The last marker counted, *m*, ended a primitive of
+  *u*, so every quad of *u* up to *m* was sent before or with that marker. A
+  marker travels the same link as the quads of its source that went to this
+  slice before it, so all of them were counted no later than the marker, and
+  with the queue empty they have all issued. The next primitive of *u* is
+  *m* + 4, which is the bound.
+- The head file holds an entry. The queue is in send order, so the head is the
+  oldest quad of *u* in the slice, and all later quads of *u* are newer.
+- Otherwise ``floor[u]`` holds either the sequence of the quad counted into
+  the empty queue, which is then the oldest quad of *u* in the slice, or the
+  last issued sequence, which is no newer than any quad sent after it.
+
+Without ``floor[u]`` the bound would fall back to the last issued sequence
+whenever a queue restarts from empty, and a quad newer than the one just
+counted could overtake it.
+
+Why bounds never move backward
+------------------------------
+
+- ``marker[u]`` only increases, because engines end primitives in order.
+- When a quad is counted into an empty queue, the bound moves from
+  ``marker[u] + 4`` to the quad's sequence. That quad belongs to a primitive
+  after *m*, since no quad is ever sent after its own primitive's marker, and
+  the next primitive of *u* is *m* + 4 at the earliest.
+- When the head file fills, the bound moves from ``floor[u]`` to the oldest
+  quad of *u*, which is no older than the floor by the cases above.
+- When a head issues and a newer entry follows, ``head_seq[u]`` advances, and
+  if the head file empties meanwhile ``floor[u]`` holds the issued sequence.
+- When an issue empties the queue, the bound becomes ``marker[u] + 4``. The
+  issued quad belongs to primitive *p*, and primitive *p* - 4 of *u* was ended
+  before any quad of *p* was sent, so ``marker[u]`` is at least *p* - 4 and
+  the bound at least *p*.
+
+Why markers need no credit
+--------------------------
+
+A marker holds no storage in the slice. It only updates ``marker[u]`` at the
+edge where it is counted. The link from the crossbar to the slice is a fixed
+pipeline without stalls, since the slice takes each beat into its link
+input flop and writes or counts it at the next edge. A skid FIFO pops at most
+one entry per cycle, so a link carries at most one beat per cycle, whether
+quad or marker. The only storage on the way is the reorder queue, which only
+quads use, and the link credits cover it. Each beat still needs one engine
+credit, because it takes a skid FIFO entry.
+
+Why the oldest quad always proceeds
+-----------------------------------
+
+Let *P* be the oldest primitive that is not yet complete, where complete means
+ended and all quads issued. Let *q* be the first quad of *P*, in send order,
+that has not issued, going to slice *k* from engine *s*.
+
+*The skid FIFO drains to q.* Each beat ahead of *q* in the skid FIFO of *s*
+was sent before it, so it is either a quad of a complete primitive or of *P*
+ahead of *q*, and those have issued and left the FIFO, or a marker. Markers
+pop without credit, one per cycle. The engine's credits come back as these
+entries leave, so *q* itself can be sent.
+
+*The link to slice k has credit for q.* Link credits are taken at the skid pop
+and returned at the issue. The quads of *s* that were popped to slice *k*
+before *q* have all issued, so their credits are back or on their way, and
+quads behind *q* cannot pop before it. The link counter is therefore at 128
+once the returns in flight have arrived.
+
+*q reaches the head of its queue.* All quads of *s* ahead of *q* in the queue
+of slice *k* has issued, so *q* is written, counted, read into entry 0 of the
+head file, and ``bound[s]`` becomes *P*.
+
+*q becomes eligible.* Take another source *u*. Every primitive of *u* older
+than *P* is complete. If it had quads, its marker was counted in every slice
+at the edge when its last quad was counted. If it had none, its marker-only
+beat has only markers ahead of it in the skid FIFO of *u* and reaches every
+slice a few cycles after it is sent. So ``marker[u]`` reaches *P* - *d*, where
+*d* is 1, 2 or 3, and with an empty queue ``bound[u]`` is *P* + 4 - *d* or
+newer. If the queue of *u* is not empty, it holds only quads of primitives
+newer than *P*, the head file fills within the refill loop, and ``bound[u]``
+becomes the oldest of them, which is still newer than *P*. In both cases *P*
+is older than ``bound[u]``. Once the output buffer has room, which needs only
+that the depth slice raises ``ready`` again, *q* issues.
+
+The same argument then applies to the next quad, so the block never
+deadlocks.
+
+Why the span is limited to 2044
+-------------------------------
+
+The newest ended primitive is at most *P* + 2044, so each ``marker[u]`` is at
+most *P* + 2044 and each ``marker[u] + 4`` at most *P* + 2048. The comparison
+``older(P, b)`` holds for all *b* from *P* + 1 to *P* + 2048, so the bound of
+each idle source stays inside the window and the oldest quad becomes eligible
+as shown. With a span of 2047, the bound of a source could reach *P* + 2051,
+``older(P, P + 2051)`` is false, and the oldest quad would never issue while
+the engines wait for it.
+
+The limit also keeps the heads inside the window. A quad belongs at most to the
+primitive after its engine's newest ended one, so to *P* + 2048 at most, and
+*P* + 2048 belongs to the engine of *P*. The bounds of the other sources are
+newer than *P* once the markers and refills of the primitives before *P* have
+arrived, so no head is 2048 or more ahead of another source's bound. A bound
+lags behind *P* only while a refill after an issue, or the marker of a
+primitive without quads, is still in the pipeline, which lasts a few cycles
+after that primitive issued or was accepted. A quad that the span let its
+engine send only after that needs nine edges from its port to a head file,
+longer than the refill and longer than the six edges in which a marker is
+counted. We rely on this margin, and the slice pipeline model checks it with
+the sequence space scaled down.
+
+Pipeline
+========
+
+A beat moves through the following edges from the raster port to its queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 1
+     - the raster port is captured by the top link flop (``raster_link``)
+   * - 2
+     - crossbar ingress flop (``ingress``)
+   * - 3
+     - skid FIFO write, with the destination slice computed from the ingress
+       flop
+   * - 4
+     - the skid head is popped into the link output flop (``link_out``, one
+       per source and slice)
+   * - 5
+     - slice link input flop (``write_port``)
+   * - 6
+     - macro write, the quad is counted in its queue, and ``marker[u]`` and
+       ``floor[u]`` update
+
+The architecture sets three limits, and the pipeline meets them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Limit
+     - Design
+     - Specification's limit
+   * - port-to-queue write
+     - 6 cycles
+     - at most 7 cycles
+   * - credit return from pop to crossbar counter
+     - 3 edges
+     - at most 4 cycles
+   * - select and pop
+     - 1 cycle
+     - 1 cycle
+
+The credit of a pop is registered at the pop (E0), passes the slice credit flop
+that drives ``src<s>_credit`` (E1) and the crossbar credit flop (E2), and
+updates the link credit counter at E3. A counter that is taken by a pop and
+given a credit in the same cycle keeps its value.
+
+Select and pop runs from registered head sequences, bounds and output buffer
+state, through six 12-bit wrapped comparisons and the eligibility AND, to the
+registered pop. The next head sequence must already be in a flop for the
+following cycle, so the head file shifts toward entry 0 or keeps a next-head
+register. It has no read multiplexer on this loop.
+
+Head prefetch and HEAD_DEPTH
+----------------------------
+
+A pop at E0 frees a head slot, the refill read address is registered at E1,
+the macro reads at E2 (``rclk``), the entry is written into the head file at E3
+and can be popped at E4. The refill loop is therefore four cycles long, and
+``HEAD_DEPTH`` entries cover it:
+
+- at 4 or more, a run of quads from one source issues at one quad per cycle
+- at 3, the same run gives three quads in four cycles
+
+Interleaved sources hide the loop, so only runs from one source show the
+difference. Depths of 5 and 6 add cells and no throughput.
+
+A quad counted at edge 6 into a queue whose head file has room is refilled
+the same way. Its read address is registered at edge 7, the macro reads it at
+edge 8, it enters the head file at edge 9, and it can issue into the output
+buffer at edge 10. A quad into an idle block therefore reaches its depth-slice
+port ten cycles after it was presented.
+
+Engine credit loop and SKID_DEPTH
+---------------------------------
+
+The engine's turnaround is one cycle. It samples ``re<s>_credit`` at an edge
+and may launch a beat that uses that credit at the next edge. The loop from
+freeing a skid entry to popping the beat sent on its credit is then as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - E0
+     - skid pop frees an entry
+   * - E1
+     - crossbar credit flop (``xbar`` port ``re<s>_credit``)
+   * - E2
+     - top credit flop (``quad_xbar`` port ``re<s>_credit``)
+   * - E3
+     - the engine samples the credit
+   * - E4
+     - the engine launches a beat
+   * - E5
+     - top link flop
+   * - E6
+     - crossbar ingress flop
+   * - E7
+     - skid FIFO write
+   * - E8
+     - earliest pop of that entry
+
+Eight cycles per credit, at one beat per cycle, need eight credits, so
+``SKID_DEPTH`` is 8. After a core reset the crossbar returns its eight credits
+on eight consecutive cycles, and the first credit from a pop comes back on
+the cycle after the eighth at the earliest, so two credits do not meet on
+one cycle.
+
+A skid FIFO pops one entry per cycle when its head is a marker-only entry, or a
+quad whose link to its destination slice has a non-zero credit counter. A quad
+goes to ``link_out[s][dest]`` with its ``end`` bit, and if ``end`` is set the
+other three link output flops of the source take marker-only beats in the same
+cycle. The link output flops drive their links every cycle, with ``valid`` and
+``end`` low when nothing is sent.
+
+Queue and macros
+----------------
+
+Each link starts with 128 credits, as many as its queue has entries. A quad
+holds its credit from the skid pop until it issues, through the link flops,
+the macro and the head file, so the queue cannot overflow. The write masks are
+tied to all ones.
+
+A read and a write do not meet on one macro address at one edge. A quad is
+written at edge 6 and read at edge 8 (section Head prefetch and HEAD_DEPTH),
+and in no case earlier than the edge after its write. A write reaches an
+address only after the quad stored there has issued, because that quad still
+holds one of the 128 credits until then. The macro model returns unknown data
+for such a collision, which the simulations would show.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Unit
+     - Contents
+   * - xbar
+     - ``ingress`` x4
+     - ingress flops, credit return toward the engine, skid FIFO of
+       ``SKID_DEPTH`` entries in flops, tile steering
+   * - xbar
+     - ``link_out`` x16
+     - link output flop, link credit counter (128 at reset), marker-only beats
+   * - order_slice
+     - ``write_port`` x4
+     - link input flop, queue write pointer, ``marker[u]``, ``floor[u]``,
+       credit return
+   * - order_slice
+     - ``reorder_queue`` x4
+     - one ``sram_128x64x2`` wrapper (two ``fakeregfile_128x64``), read
+       pointer, occupancy
+   * - order_slice
+     - ``head_prefetch`` x4
+     - ``HEAD_DEPTH``-entry head file and refill control
+   * - order_slice
+     - ``issue_select``
+     - bounds, eligibility, pop
+   * - order_slice
+     - ``depth_output``
+     - two-entry output buffer, so that ``ready`` drives only register enables
+   * - quad_xbar
+     - ``raster_link`` x4
+     - link flops in both directions
+   * - quad_xbar
+     - ``pass_through``
+     - two 576-bit flop stages
+   * - quad_xbar
+     - ``apb_regs``
+     - APB3 slave, holding registers, the request and acknowledge crossing,
+       the active registers in the core domain
+   * - quad_xbar
+     - ``reset_sync``
+     - one reset synchronizer per clock domain
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``sram_128x64x2``, ``clock_gate`` and ``sync_2ff``. Each partition port is
+driven by a flop and captured by a flop, apart from clock, reset and static
+test pins. In the top, the links of ``xbar`` connect straight to the slices,
+and the output of slice *k* connects straight to the ports ``ds<k>_*``.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-flop synchronizer in
+``reset_sync``, and ``test_mode`` bypasses both synchronizers. The core reset
+then passes one pipeline flop in the top and is captured again by flops in
+each partition, and all core flops use it as a synchronous reset, because
+the ASAP7 scan flops have no asynchronous reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone:
+
+- empties the skid FIFOs, link flops, queues, head files and output buffers,
+  returns all link credit counters to 128, the markers to *u* - 4 and the
+  bounds to *u*, and clears ``ISSUED_k``
+- holds ``re<s>_credit``, ``ds<k>_valid`` and ``pt_out[575]`` low, drops any
+  beat presented on a raster link or the pass-through bus, and returns the
+  active and holding configuration registers to their defaults
+- makes each APB access to a core register complete at once with an error
+  while the synchronized reset flag in the APB domain is high, including an
+  access that was already waiting on the crossing, and holds the holding
+  registers at their defaults, so that writes to them have no effect
+- leaves ``ID``, ``SCRATCH`` and the APB state machine running
+
+After it ends, the crossbar returns ``SKID_DEPTH`` credits to each engine,
+and the engines restart at sequence 0.
+
+An APB reset alone resets the APB state machine, ``SCRATCH`` and the APB
+outputs, and holds ``apb_pready`` low. It leaves the holding registers, the
+crossing's request and operation registers, the active registers and all
+traffic as they were, so a copy already requested completes with the values
+written before the reset.
+
+The timing of both resets at the ports is given in the interface
+specification (section Resets).
+
+APB crossing
+============
+
+The APB side decodes all accesses in the ``pclk`` domain. ``ID``, ``SCRATCH``
+and the holding registers ``TILE_SIZE`` and ``SLICE_MAP`` are ``pclk``
+registers and complete without wait states. An access to a core register
+(``COPY`` write, ``STATUS``, ``ACTIVE_*`` and ``ISSUED_*`` reads) uses a
+four-phase request and acknowledge handshake:
+
+#. The APB side holds the operation and raises the request, a level.
+#. The core side synchronizes the request with a ``sync_2ff``. For a read it
+   captures the value into a core-domain holding register. For a copy it waits
+   until the core is idle and then loads both active registers in one cycle.
+   It then raises the acknowledge.
+#. The APB side synchronizes the acknowledge, completes the transfer with
+   ``apb_pready`` (and ``apb_prdata`` from the core holding register), and
+   drops the request.
+#. The core side drops the acknowledge, and the APB side waits for it to fall
+   before it starts the next core access.
+
+The data that crosses (the operation, the holding registers during a copy and
+the core holding register during a read) is stable from the raising of the
+request or acknowledge until the other side has seen it. The constraints bound
+these paths by a maximum delay shorter than the two cycles of the receiving
+clock that the synchronizer takes.
+
+The APB side also keeps a flag, ``rst_n`` synchronized into ``pclk``. While the
+flag is high, core register accesses are refused with an error, and the request
+state and the holding registers are held at their defaults. An access that is
+waiting when the flag rises completes with an error and drops its request.
+After its own reset the core side acts on a request only once it has seen it
+low, so a request left high across the reset is never taken as a new one.
+
+Core idle, for ``COPY`` and ``STATUS[5]``, means that ``xbar`` and all four
+slices report idle and the four top raster link flops hold no beat. Software
+stops the engines before a copy, and while beats keep coming the copy waits.
+
+Floorplan
+=========
+
+The die is a rectangle about 223 um wide and 279 um tall (1.25:1, long side
+north to south). The ``xbar`` is a tall strip on the west side, and the four
+slices stand in one column on the east side, slice 0 to the north. Raster links
+enter the west edge beside the ``xbar``, and each slice's depth output leaves
+the east edge beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 16 12 32
+
+   * - Level
+     - Cells (estimate)
+     - Std-cell area
+     - Macros
+     - Utilization
+     - Core
+   * - order_slice
+     - 19,000
+     - about 3,100 um2
+     - 8 x 281 um2
+     - 52%
+     - about 10,300 um2 (172 x 60 um)
+   * - xbar
+     - 21,000
+     - about 4,200 um2
+     - none
+     - 50%
+     - about 8,500 um2 (33 x 257 um)
+   * - quad_xbar
+     - 11,000
+     - about 1,800 um2
+     - the partitions
+     - channels only
+     - about 223 x 279 um
+
+We take utilization as standard-cell area (taps, buffers and clock tree
+included, fill and decap excluded) plus macro area, over the core area. For a
+slice that is (3,100 + 8 x 281) / 10,300, or 52%, and for the crossbar 4,200 /
+8,500, or 50%, kept lower because the crossbar is bound by wires. The cell
+counts add up to 108,000.
+
+Channels
+--------
+
+Across the die, 223 um less the crossbar's 33 um and a slice's 172 um leaves
+18 um for two vertical channels: the west channel, which holds the raster link
+flops, and the link channel between the crossbar and the slices. Down the die,
+279 um less four slices of 60 um leaves 39 um for five horizontal channels:
+
+- the north channel holds the first pass-through stage
+- the three channels between slices hold the pass-through repeaters
+- the south channel holds the second pass-through stage, the APB unit, the
+  active registers and the reset synchronizers
+
+No channel is wider than 12 um. The crossbar strip is 22 um shorter than the
+die and ends at the north and south channels.
+
+Slice layout
+------------
+
+The eight macros (8.36 x 33.6 um each) stand in one row along the north edge
+of the slice, as four mirrored pairs, one pair for each source. The pins of a
+macro are all on one edge, and each pair turns its pin edges toward a shared
+channel that holds that queue's write and read logic. The head files and
+``issue_select`` sit below the macro row, the link input flops at the west
+edge beside their pins, and ``depth_output`` at the east edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Level
+     - Edge
+     - Pins
+     - Contents
+   * - quad_xbar
+     - west
+     - 524
+     - ``re0_`` to ``re3_``
+   * - quad_xbar
+     - east
+     - 520
+     - ``ds0_`` to ``ds3_``, each beside its slice
+   * - quad_xbar
+     - north
+     - 576
+     - ``pt_in``
+   * - quad_xbar
+     - south
+     - 709
+     - ``pt_out``, APB, ``clk``, ``rst_n``, ``pclk``, ``presetn``, scan and
+       test
+   * - xbar
+     - west
+     - 524
+     - ``re<s>_``
+   * - xbar
+     - east
+     - 2,096
+     - ``link<s><k>_``, those for slice *k* within that slice's height
+   * - xbar
+     - south
+     - 47
+     - clock, reset, scan, test, ``cfg_*``, ``stat_idle``
+   * - order_slice
+     - west
+     - 524
+     - ``src<s>_``
+   * - order_slice
+     - east
+     - 130
+     - ``out_*``
+   * - order_slice
+     - south
+     - 45
+     - clock, reset, scan, test, ``stat_*``
+
+Pins on the west and east edges use a horizontal layer and those on the north
+and south edges a vertical one. The 524 link pins of a slice fit its 60 um
+west edge on under half the M4 tracks, and each link crosses the link
+channel straight on M4 at the same height on both sides.
+
+Layers
+------
+
+The partitions route on M1 to M5, with their supply pins on M5. The top routes
+on M1 to M7 and joins the partition grids from M6. The sixteen links, about
+2,100 wires, run east to west on M4 across the link channel. The pass-through
+bus runs north to south on M7 over the slice column.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+   * - ``pclk``
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. Scan shift runs both at 10 ns. The top's
+tree drives the ``clk`` pin of each partition and is balanced against each
+partition's insertion delay, so that the port registers of neighbouring levels
+share one mean clock arrival.
+
+Clock gates
+-----------
+
+Each clock gate is an ICG cell behind the ``clock_gate`` wrapper, with its
+test enable tied to ``scan_en | test_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Gated flops or pins
+     - Enable
+   * - each skid FIFO entry
+     - write of that entry
+   * - each head-prefetch entry
+     - load of that entry
+   * - each pass-through stage, bits [574:0]
+     - bit 575 of the stage's input
+   * - each macro ``wclk``
+     - its write enable
+   * - each macro ``rclk``
+     - its read enable
+
+Macro clock offset
+------------------
+
+The macro clock pins are clocked about 30 ps earlier than the registers that
+launch into them. The hold slack at a macro input is the launching flop's
+clock-to-output plus the path delay, less the macro's hold of 50 ps, less the
+hold uncertainty, plus the offset. With a scan flop's clock-to-output at FF of
+about 45 ps:
+
+- without an offset the slack is about -10 ps plus the path at 5 ps of
+  uncertainty, so each short path into the 640 timed macro inputs of a slice
+  would need hold buffers
+- with 30 ps it is about +20 ps plus the path at 5 ps and +15 ps at the second
+  stepping's 10 ps, which leaves room for the few picoseconds that flat timing
+  adds
+
+We size the offset for 10 ps because the clock tree is frozen during the ECO.
+The offset costs setup only on the paths from flops into the macros (write
+data, addresses and enables), which have about 500 ps to spare, and the read
+path from ``rdata_out`` gains the same 30 ps. The clock gate in front of each
+macro clock pin is counted inside the offset, since the tree is balanced to
+the macro pin behind the gate.
+
+The kit's Liberty for ``fakeregfile_128x64`` has one typical view, which we
+use at all corners, so the timing and power figures at the macros are
+estimates.
+
+Power grid
+==========
+
+The grid has one supply pair. Each partition has its own grid on M1 to M5
+with supply pins on M5, which reaches the macros' M4 supply pins, and the top
+grid on M6 and M7 feeds the partitions from above.
+
+The drops of the two levels add, so the static limit of 3% per rail is split:
+
+- 2% inside a partition, with each macro at 1.5 mW
+- 1% on the top grid
+
+The macro clocks are gated because the Liberty charges 1.345 pJ on each edge
+of ``rclk`` and ``wclk``, so an ungated macro draws about 5.7 mW at 1.06 GHz,
+almost four times what the drop analysis assumes. Gated, a clock pin toggles
+only on the cycles that write or read. At one quad per cycle per slice spread
+over four sources, each queue is written and read on about one cycle in four,
+which gives about 1.4 mW on the clock pins of a macro, with 0.13 mW of leakage
+from the Liberty on top. Sign-off power on the sustained workload gives the
+figure that the drop analysis is checked against.
+
+Port budgets
+============
+
+The top's port budgets are fixed by the specification's limits and given in
+the interface specification (section Port timing). The partition budgets
+follow from them, from the flops at both ends of each
+partition port, and from a channel of at most 12 um. We use the following
+figures, taken from the kit's Liberty at SS for an ``SDFHx1`` port flop with
+20 ps of clock slew:
+
+- cycle less setup uncertainty, 943 - 28 = 915 ps
+- clock-to-output 118 ps into 5.8 fF (the channel and the far pin)
+- setup 36 ps
+- a 12 um M4 channel, 0.24 kohm and 2.3 fF, under 1 ps of wire delay, which we
+  count as 1 ps (its load is in the clock-to-output)
+
+A path from a flop in one level to a flop in another leaves
+915 - 118 - 36 - 1 = 760 ps, which we split evenly, 380 ps to each level for
+its own flop-to-pin or pin-to-flop part. The budget at a receiving pin is
+everything outside that level, 118 + 380 + 1 = 499 ps, and at a driving pin
+1 + 380 + 36 = 417 ps. The minimum input delay is the clock-to-output at FF,
+about 45 ps, and the minimum output delay is minus the hold of the capturing
+flop at FF, about 10 ps. Ports that go straight to a top port take the top's
+budget plus the channel. The scan ports keep the top's 5 ns, because their
+route over the die is timed at the top in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 20 17 17
+
+   * - Level
+     - Ports
+     - Far end
+     - Max (ns)
+     - Min (ns)
+   * - xbar
+     - ``re<s>_valid``, ``_end``, ``_data``, ``rst_n``, ``cfg_*`` in
+     - top flop
+     - 0.499
+     - 0.045
+   * - xbar
+     - ``link<s><k>_credit`` in
+     - slice flop
+     - 0.499
+     - 0.045
+   * - xbar
+     - ``re<s>_credit``, ``stat_idle`` out
+     - top flop
+     - 0.417
+     - -0.010
+   * - xbar
+     - ``link<s><k>_valid``, ``_end``, ``_data`` out
+     - slice flop
+     - 0.417
+     - -0.010
+   * - order_slice
+     - ``src<s>_valid``, ``_end``, ``_data`` in
+     - xbar flop
+     - 0.499
+     - 0.045
+   * - order_slice
+     - ``rst_n`` in
+     - top flop
+     - 0.499
+     - 0.045
+   * - order_slice
+     - ``src<s>_credit`` out
+     - xbar flop
+     - 0.417
+     - -0.010
+   * - order_slice
+     - ``stat_idle``, ``stat_issued`` out
+     - top flop
+     - 0.417
+     - -0.010
+   * - order_slice
+     - ``out_ready`` in
+     - top port
+     - 0.331
+     - 0.0
+   * - order_slice
+     - ``out_valid``, ``out_data`` out
+     - top port
+     - 0.331
+     - 0.0
+   * - both
+     - ``scan_in`` in, ``scan_out`` out (``shift``)
+     - top port
+     - 5.0
+     - 0.0
+
+These budgets are estimates until the layout measures the real clock-to-output,
+wire and skew, and flat timing across the levels is the check. For slices 0
+to 2 the reset and status lines run over the slice column to the south
+channel, far longer than a channel. They fit because the port flops sit at the
+pins and use little of their 380 ps share, which flat timing confirms.
+
+Second stepping
+===============
+
+The second stepping tightens hold uncertainty to 10 ps and data transition to
+80 ps, through an ECO that may add or resize at most 3% of each level's
+instances. The ECO cannot move the clock tree or add a cell over a partition,
+so the first stepping already meets the second's figures where the ECO cannot
+reach:
+
+- the macro clock offset covers 10 ps of hold uncertainty
+- the pass-through repeaters in the channels between slices, about 66 um of M7
+  apart, are sized for 80 ps
+- the base flow repairs slew toward 80 ps and hold with 5 ps of extra margin
+  where that costs little
+
+Row space is left beside the macro pin channels and the port flops for the
+ECO. The locked limits stay at 120 ps and 5 ps. Before the first stepping is
+released, its routed database is timed with the second stepping's figures and
+the failing endpoints are counted against 3% of each level's instances.
+
+Sizing
+======
+
+``HEAD_DEPTH`` is chosen from the first synthesis of each level to come
+nearest 108,000 placed cells in all.
+
+Protocol models
+===============
+
+Two Murphi models, run by ``make model`` outside CI, check the ordering
+protocol. The message model has two engines, two slices, queues of two entries
+and a small sequence space, with any message that a state does not expect
+taken as an error. The slice pipeline model follows one slice cycle by cycle
+with its tables and only the stalls and bypasses stated here. Both check
+order, credit ownership, data and freedom from deadlock.
