@@ -5,7 +5,8 @@ Design review
 The plan was worked through concrete cases before design work started, and
 it was corrected for each fault found. Each row gives the failing case, its
 severity, the fix and what covers it. The testbench runs are named by their
-plusargs, and the two Murphi models run under ``make model``.
+plusargs, the RTL assertions by their labels, and the Murphi models
+``model/message.m`` and ``model/slice_pipeline.m`` run under ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,10 @@ plusargs, and the two Murphi models run under ``make model``.
      - A floor register per source, loaded with the sequence of a quad
        counted into an empty queue and with each issued sequence, so the
        bound never moves backward.
-     - ``+test=stale_bound`` against the reference model, and the slice
-       pipeline model with a small sequence space and the refill gap.
+     - ``+test=stale_bound`` against the reference model. The assertions
+       ``head_bound``, ``fill_bound``, ``beat_bound`` and ``bound_forward``
+       in ``issue_select``. ``model/slice_pipeline.m`` with a small sequence
+       space and the refill gap.
    * - R2
      - Engines 1 to 3 end culled primitives up to 2047 while primitive 0
        waits, every slice holds ``bound[3] = 2051``, ``older(0, 2051)`` is
@@ -33,7 +36,7 @@ plusargs, and the two Murphi models run under ``make model``.
      - high
      - Engines keep the span at 2044 or less, which the testbench asserts.
      - ``+test=span_limit``, which stalls one depth slice until the span
-       limit with a watchdog on the outputs, and the message model with its
+       limit with a watchdog on the outputs. ``model/message.m`` with its
        sequence space scaled down and the engines run to the limit.
    * - R3
      - With a marker as a beat of its own, a primitive of *Q* quads costs
@@ -55,8 +58,8 @@ plusargs, and the two Murphi models run under ``make model``.
        into them. The write path pays in setup, where it has about 500 ps,
        and the read path gains.
      - Fast-corner hold at the macro pins after clock tree synthesis, and
-       the hold-buffer share in the placement check. Not yet run, because it
-       needs the clock tree.
+       the hold-buffer share in the placement check. This run comes with the
+       clock tree and sign-off and has not been made.
    * - R5
      - With the clock tree frozen, about 576 macro inputs a slice fail at
        10 ps of hold uncertainty against an ECO cap of 570 instances, and
@@ -68,8 +71,8 @@ plusargs, and the two Murphi models run under ``make model``.
        80 ps, and the base flow repairs slew toward 80 ps and hold with 5 ps
        of extra margin where cheap.
      - The routed base timed with the second stepping's figures, with the
-       failures of each level counted against 3% of its instances. Not yet
-       run, because it needs the routed base.
+       failures of each level counted against 3% of its instances. This run
+       comes with the clock tree and sign-off and has not been made.
    * - R6
      - A status read waiting on the crossing when the synchronized core
        reset flag rises never completes, and the stalled processor cannot
@@ -77,17 +80,22 @@ plusargs, and the two Murphi models run under ``make model``.
      - medium
      - A waiting access ends with ``apb_pslverr`` when the flag rises, and
        after its reset the core side acts on a request only once it has
-       seen it low.
+       seen it low. Writes to ``TILE_SIZE`` and ``SLICE_MAP`` while the flag
+       is high also end with ``apb_pslverr``.
      - ``+test=apb_core_reset``, reads and writes swept over ``pclk``
-       offsets around a core reset.
+       offsets around a core reset. ``+test=core_reset``, a core register
+       access in the first cycle after the reset ends.
    * - R7
      - ``presetn`` during a copy clears the tile table and tile size, so the
        core copies defaults or a mix of old and new bits.
      - medium
      - ``presetn`` clears neither the holding registers nor the request, so
-       a requested copy completes with the written values.
+       a requested copy completes with the written values. A write to
+       ``TILE_SIZE`` or ``SLICE_MAP`` gets wait states while that request is
+       open.
      - ``+test=copy_apb_reset``, ``presetn`` swept over core-cycle offsets
-       around a copy.
+       around a copy. ``+test=apb_reset``, an APB access in the first cycle
+       after the reset ends.
    * - R8
      - The macro Liberty charges 1.345 pJ on each edge of ``rclk`` and
        ``wclk``, about 5.7 mW a macro ungated, against the 1.5 mW that the
@@ -96,4 +104,5 @@ plusargs, and the two Murphi models run under ``make model``.
      - ``wclk`` and ``rclk`` gated by their enables through ``clock_gate``,
        with the gate's delay counted in the R4 offset.
      - Sign-off power on the sustained workload and static drop at that
-       power. Not yet run, because it needs the sign-off layout.
+       power. This run comes with the clock tree and sign-off and has not
+       been made.

@@ -97,8 +97,11 @@ until the core is idle. Software changes them as follows:
 #. Restart the engines.
 
 A core reset returns the holding and active registers to their defaults, so
-software programs the table again after one. A core register access that ends
-with ``apb_pslverr`` around a core reset is repeated once the reset is over.
+software programs the table again after one. A core register access, or a
+write to ``TILE_SIZE`` or ``SLICE_MAP``, that ends with ``apb_pslverr`` around
+a core reset is repeated once the reset is over. After an APB reset that cut a
+``COPY``, a write to ``TILE_SIZE`` or ``SLICE_MAP`` waits until that copy is
+done, and like any copy it needs the core idle.
 
 Scan
 ====

@@ -223,10 +223,16 @@ arrival at the registers. Inputs are taken as driven by a
      - 5.0
      - 0.0
      - 5
-   * - ``scan_in``, ``scan_out`` (shift mode)
+   * - ``scan_in``, ``scan_out`` in shift mode, and bit 22 in both modes
      - clk, pclk
      - 5.0
      - 5.0
+     - 0.0
+     - 5
+   * - ``scan_in[21:0]``, ``scan_out[21:0]`` in functional mode
+     - clk
+     - 0.35
+     - 0.35
      - 0.0
      - 5
    * - other ports
@@ -253,7 +259,7 @@ a beat is presented at a port and captured at the next edge.
        source's bound in slice *k* newer than its sequence (the first quad
        after a core reset, from engine 0)
      - ``ds<k>_valid`` high with the quad
-     - *n* + 10
+     - *n* + 9
    * - ``pt_in``
      - ``pt_out``
      - *n* + 2
@@ -478,8 +484,8 @@ Core reset
   flops, so it rises at the second or third ``pclk`` edge after ``rst_n``
   falls and falls at the second or third edge after ``rst_n`` rises. While the
   flag is high, ``TILE_SIZE`` and ``SLICE_MAP`` are held at their reset values
-  and writes to them have no effect. The core is always out of reset before
-  the flag falls.
+  and writes to them are refused with an error (section Requests that meet).
+  The core is always out of reset before the flag falls.
 - ``ID``, ``SCRATCH`` and the APB port work throughout.
 
 APB reset
@@ -529,11 +535,11 @@ Requests that meet
        link's 128 credits until then.
    * - An APB access during a core reset
      - While the flag is high, an access to a core register (a ``COPY``
-       write, or a read of ``STATUS``, ``ACTIVE_*`` or ``ISSUED_k``) completes
-       in its first access cycle with ``apb_pslverr`` 1, ``apb_prdata`` 0 and
-       no effect. A write to ``TILE_SIZE`` or ``SLICE_MAP`` completes without
-       error and has no effect, since both are held at their defaults.
-       ``ID``, ``SCRATCH`` and a ``COPY`` read are served as usual.
+       write, or a read of ``STATUS``, ``ACTIVE_*`` or ``ISSUED_k``) and a
+       write to ``TILE_SIZE`` or ``SLICE_MAP`` complete in their first access
+       cycle with ``apb_pslverr`` 1, ``apb_prdata`` 0 and no effect. ``ID``,
+       ``SCRATCH``, a ``COPY`` read and reads of ``TILE_SIZE`` and
+       ``SLICE_MAP``, which return their reset values, are served as usual.
    * - A core access waiting on the crossing when a core reset starts
      - It completes with ``apb_pslverr`` 1, with ``apb_pready`` high within
        four ``pclk`` cycles of the fall of ``rst_n``, and drops its request. A
@@ -550,10 +556,14 @@ Requests that meet
        If the transfer was cut by ``presetn``, the APB side drops the
        request when the acknowledge arrives. A read cut the same way ends
        without effect. Traffic is not affected.
-   * - A write to ``TILE_SIZE`` or ``SLICE_MAP`` while a copy request is
-       still outstanding (only after an APB reset)
-     - The write waits with ``apb_pready`` low until the handshake has
-       finished, so the holding registers cannot change under a copy.
+   * - A write to ``TILE_SIZE`` or ``SLICE_MAP`` while the request of a
+       ``COPY`` cut by an APB reset is still open
+     - The write gets wait states until the APB side has seen the copy's
+       acknowledge and dropped the request, which happens once the core has
+       loaded the active registers. The holding registers therefore cannot
+       change under the copy. If the core-reset flag rises meanwhile, the write
+       completes with ``apb_pslverr`` 1 and no effect. Reads of the holding
+       registers do not wait.
    * - A configuration copy during traffic
      - The copy waits until the core is idle. Each quad is steered once, at
        its skid write, by one table, and both active registers change in the

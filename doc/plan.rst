@@ -64,7 +64,7 @@ instantiated without parameter overrides.
      - 128
      - reorder queue entries per source in each slice (two 128x64 macros)
    * - ``HEAD_DEPTH``
-     - 4
+     - 6
      - head-prefetch entries per source, the sizing parameter (3 to 6)
    * - ``SKID_DEPTH``
      - 8
@@ -203,6 +203,12 @@ is written into its macro. The bound of each source is then:
 
 After a core reset ``bound[u]`` is *u*.
 
+The slice keeps ``floor[u]`` in the bound register of *u*. While the head file
+is empty and the queue is not, that register holds the floor value, which is
+the last issued sequence or the sequence of the quad counted into an empty
+queue. Bounds and markers keep only ``seq[11:2]``, since ``seq[1:0]`` is the
+source.
+
 Issue
 -----
 
@@ -326,7 +332,7 @@ arrived, so no head is 2048 or more ahead of another source's bound. A bound
 lags behind *P* only while a refill after an issue, or the marker of a
 primitive without quads, is still in the pipeline, which lasts a few cycles
 after that primitive issued or was accepted. A quad that the span let its
-engine send only after that needs nine edges from its port to a head file,
+engine send only after that needs eight edges from its port to a head file,
 longer than the refill and longer than the six edges in which a marker is
 counted. We rely on this margin, and the slice pipeline model checks it with
 the sequence space scaled down.
@@ -400,13 +406,15 @@ and can be popped at E4. The refill loop is therefore four cycles long, and
 - at 3, the same run gives three quads in four cycles
 
 Interleaved sources hide the loop, so only runs from one source show the
-difference. Depths of 5 and 6 add cells and no throughput.
+difference. Depths of 5 and 6 add cells and no throughput, and we use 6 for
+size (section Sizing).
 
-A quad counted at edge 6 into a queue whose head file has room is refilled
-the same way. Its read address is registered at edge 7, the macro reads it at
-edge 8, it enters the head file at edge 9, and it can issue into the output
-buffer at edge 10. A quad into an idle block therefore reaches its depth-slice
-port ten cycles after it was presented.
+A quad that arrives while its head file has room is read at once. Its read
+address is registered at edge 6, the edge that writes it into the macro, the
+macro reads it at edge 7, it enters the head file at edge 8, and it can issue
+into the output buffer at edge 9. The write still comes one edge before the
+read. A quad into an idle block therefore reaches its depth-slice port nine
+cycles after it was presented.
 
 Engine credit loop and SKID_DEPTH
 ---------------------------------
@@ -463,9 +471,9 @@ the macro and the head file, so the queue cannot overflow. The write masks are
 tied to all ones.
 
 A read and a write do not meet on one macro address at one edge. A quad is
-written at edge 6 and read at edge 8 (section Head prefetch and HEAD_DEPTH),
-and in no case earlier than the edge after its write. A write reaches an
-address only after the quad stored there has issued, because that quad still
+written at edge 6 and read at edge 7 at the earliest (section Head prefetch
+and HEAD_DEPTH), the edge after its write. A write reaches an address only
+after the quad stored there has issued, because that quad still
 holds one of the 128 credits until then. The macro model returns unknown data
 for such a collision, which the simulations would show.
 
@@ -488,8 +496,7 @@ Units
      - link output flop, link credit counter (128 at reset), marker-only beats
    * - order_slice
      - ``write_port`` x4
-     - link input flop, queue write pointer, ``marker[u]``, ``floor[u]``,
-       credit return
+     - link input flop, queue write pointer, ``marker[u]``, credit return
    * - order_slice
      - ``reorder_queue`` x4
      - one ``sram_128x64x2`` wrapper (two ``fakeregfile_128x64``), read
@@ -499,7 +506,7 @@ Units
      - ``HEAD_DEPTH``-entry head file and refill control
    * - order_slice
      - ``issue_select``
-     - bounds, eligibility, pop
+     - bounds, which also hold ``floor[u]``, eligibility, pop
    * - order_slice
      - ``depth_output``
      - two-entry output buffer, so that ``ready`` drives only register enables
@@ -546,7 +553,8 @@ A core reset alone:
 - makes each APB access to a core register complete at once with an error
   while the synchronized reset flag in the APB domain is high, including an
   access that was already waiting on the crossing, and holds the holding
-  registers at their defaults, so that writes to them have no effect
+  registers at their defaults, so that a write to them also completes at once
+  with an error and has no effect
 - leaves ``ID``, ``SCRATCH`` and the APB state machine running
 
 After it ends, the crossbar returns ``SKID_DEPTH`` credits to each engine,
@@ -556,7 +564,10 @@ An APB reset alone resets the APB state machine, ``SCRATCH`` and the APB
 outputs, and holds ``apb_pready`` low. It leaves the holding registers, the
 crossing's request and operation registers, the active registers and all
 traffic as they were, so a copy already requested completes with the values
-written before the reset.
+written before the reset. A write to ``TILE_SIZE`` or ``SLICE_MAP`` while the
+request of such a copy is still open gets wait states until the APB side has
+seen its acknowledge and dropped the request, so the holding registers cannot
+change under the copy.
 
 The timing of both resets at the ports is given in the interface
 specification (section Resets).
@@ -584,13 +595,14 @@ four-phase request and acknowledge handshake:
 The data that crosses (the operation, the holding registers during a copy and
 the core holding register during a read) is stable from the raising of the
 request or acknowledge until the other side has seen it. The constraints bound
-these paths by a maximum delay shorter than the two cycles of the receiving
-clock that the synchronizer takes.
+these paths well inside the two cycles of the receiving clock that the
+synchronizer takes (section Port budgets).
 
 The APB side also keeps a flag, ``rst_n`` synchronized into ``pclk``. While the
-flag is high, core register accesses are refused with an error, and the request
-state and the holding registers are held at their defaults. An access that is
-waiting when the flag rises completes with an error and drops its request.
+flag is high, core register accesses and writes to ``TILE_SIZE`` and
+``SLICE_MAP`` are refused with an error, and the request state and the holding
+registers are held at their defaults. An access that is waiting when the flag
+rises completes with an error and drops its request.
 After its own reset the core side acts on a request only once it has seen it
 low, so a request left high across the reset is never taken as a new one.
 
@@ -601,7 +613,7 @@ stops the engines before a copy, and while beats keep coming the copy waits.
 Floorplan
 =========
 
-The die is a rectangle about 223 um wide and 279 um tall (1.25:1, long side
+The die is a rectangle 217.7 um wide and 272.2 um tall (1.25:1, long side
 north to south). The ``xbar`` is a tall strip on the west side, and the four
 slices stand in one column on the east side, slice 0 to the north. Raster links
 enter the west edge beside the ``xbar``, and each slice's depth output leaves
@@ -609,54 +621,57 @@ the east edge beside it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 14 16 12 32
+   :widths: 14 20 16 14 36
 
    * - Level
-     - Cells (estimate)
-     - Std-cell area
+     - Std-cell area (first synthesis)
      - Macros
      - Utilization
      - Core
    * - order_slice
-     - 19,000
-     - about 3,100 um2
+     - 1,871 um2
      - 8 x 281 um2
      - 52%
-     - about 10,300 um2 (172 x 60 um)
+     - 165.1 x 57.8 um (9,541 um2)
    * - xbar
-     - 21,000
-     - about 4,200 um2
+     - 2,908 um2
      - none
      - 50%
-     - about 8,500 um2 (33 x 257 um)
+     - 33.0 x 252.2 um (8,334 um2)
    * - quad_xbar
-     - 11,000
-     - about 1,800 um2
+     - 671 um2
      - the partitions
      - channels only
-     - about 223 x 279 um
+     - die 217.7 x 272.2 um
 
 We take utilization as standard-cell area (taps, buffers and clock tree
-included, fill and decap excluded) plus macro area, over the core area. For a
-slice that is (3,100 + 8 x 281) / 10,300, or 52%, and for the crossbar 4,200 /
-8,500, or 50%, kept lower because the crossbar is bound by wires. The cell
-counts add up to 108,000.
+included, fill and decap excluded) plus macro area, over the core area. The
+crossbar's target is lower because it is bound by wires. The cores are sized
+from the measured cell area at these targets, not from the estimated areas.
+The scan flops (``SDFHx1``, 0.073 um2 larger than the synthesized flop) add
+about 300 um2 to a slice and 520 um2 to the crossbar, which gives 2,172 um2 and 3,429 um2 of standard cells. At 52% a slice core holds
+4,961 um2, and less the macros (2,247 um2) and the scan netlist 542 um2 remain
+for taps, buffers and clock tree. At 50% the crossbar core holds 4,167 um2,
+and 738 um2 remain. The floorplan check holds the placed design within 4
+points of each target.
 
 Channels
 --------
 
-Across the die, 223 um less the crossbar's 33 um and a slice's 172 um leaves
-18 um for two vertical channels: the west channel, which holds the raster link
-flops, and the link channel between the crossbar and the slices. Down the die,
-279 um less four slices of 60 um leaves 39 um for five horizontal channels:
+Across the die, 217.7 um less the crossbar's 34.1 um and a slice's 166.2 um
+leaves 17.4 um. The west channel (10.8 um) holds the raster link flops, the
+link channel between the crossbar and the slices is 4.3 um wide, and 2.3 um
+remain at the east edge. Down the die, 272.2 um less four slices of 58.9 um
+leaves 36.7 um for five horizontal channels:
 
-- the north channel holds the first pass-through stage
-- the three channels between slices hold the pass-through repeaters
-- the south channel holds the second pass-through stage, the APB unit, the
-  active registers and the reset synchronizers
+- the north channel (8.1 um) holds the first pass-through stage
+- the three channels between slices (5.9 um each) hold the pass-through
+  repeaters
+- the south channel (10.8 um) holds the second pass-through stage, the APB
+  unit, the active registers and the reset synchronizers
 
-No channel is wider than 12 um. The crossbar strip is 22 um shorter than the
-die and ends at the north and south channels.
+No channel is wider than 12 um. The crossbar strip spans the slice column, so
+it is 18.9 um shorter than the die and ends at the north and south channels.
 
 Slice layout
 ------------
@@ -722,7 +737,7 @@ Pins
      - clock, reset, scan, test, ``stat_*``
 
 Pins on the west and east edges use a horizontal layer and those on the north
-and south edges a vertical one. The 524 link pins of a slice fit its 60 um
+and south edges a vertical one. The 524 link pins of a slice fit its 58 um
 west edge on under half the M4 tracks, and each link crosses the link
 channel straight on M4 at the same height on both sides.
 
@@ -835,97 +850,96 @@ Port budgets
 
 The top's port budgets are fixed by the specification's limits and given in
 the interface specification (section Port timing). The partition budgets
-follow from them, from the flops at both ends of each
-partition port, and from a channel of at most 12 um. We use the following
-figures, taken from the kit's Liberty at SS for an ``SDFHx1`` port flop with
-20 ps of clock slew:
+follow from them and from the flop at the pin of every partition port. The
+cycle less the setup uncertainty leaves 943 - 28 = 915 ps for a path from a
+flop in one level to a flop in another.
 
-- cycle less setup uncertainty, 943 - 28 = 915 ps
-- clock-to-output 118 ps into 5.8 fF (the channel and the far pin)
-- setup 36 ps
-- a 12 um M4 channel, 0.24 kohm and 2.3 fF, under 1 ps of wire delay, which we
-  count as 1 ps (its load is in the clock-to-output)
+- On a port between two partitions, or between a partition and a register in
+  the top, each partition keeps 350 ps for its own flop-to-pin or pin-to-flop
+  part. The other 915 - 2 x 350 = 215 ps go to the top's wires and the clock
+  skew between the levels. A partition therefore sees 350 + 215 = 565 ps
+  outside it, as input delay and as output delay.
+- A slice port that connects straight to a top port (``out_valid``,
+  ``out_data``, ``out_ready``) takes the top's 330 ps plus 60 ps for the top's
+  port buffer into 5 fF and the channel. That is 390 ps, which leaves the
+  slice 525 ps.
+- The scan ports of a partition take 5,500 ps in ``shift`` mode, the top's
+  5 ns plus 500 ps for the run to the south edge. In ``func`` mode the chains
+  still end at timed pins, so the partitions time their scan ports at 565 ps
+  like the links, and the top times its ``clk`` chains at a partition's
+  350 ps. The ``pclk`` chain keeps 5 ns in both modes.
 
-A path from a flop in one level to a flop in another leaves
-915 - 118 - 36 - 1 = 760 ps, which we split evenly, 380 ps to each level for
-its own flop-to-pin or pin-to-flop part. The budget at a receiving pin is
-everything outside that level, 118 + 380 + 1 = 499 ps, and at a driving pin
-1 + 380 + 36 = 417 ps. The minimum input delay is the clock-to-output at FF,
-about 45 ps, and the minimum output delay is minus the hold of the capturing
-flop at FF, about 10 ps. Ports that go straight to a top port take the top's
-budget plus the channel. The scan ports keep the top's 5 ns, because their
-route over the die is timed at the top in shift mode.
+Every minimum delay is 0, every partition output drives 5 fF, and every input
+is taken as driven by a ``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 32 20 17 17
+   :widths: 16 40 22 22
 
    * - Level
      - Ports
      - Far end
      - Max (ns)
-     - Min (ns)
    * - xbar
      - ``re<s>_valid``, ``_end``, ``_data``, ``rst_n``, ``cfg_*`` in
      - top flop
-     - 0.499
-     - 0.045
+     - 0.565
    * - xbar
      - ``link<s><k>_credit`` in
      - slice flop
-     - 0.499
-     - 0.045
+     - 0.565
    * - xbar
      - ``re<s>_credit``, ``stat_idle`` out
      - top flop
-     - 0.417
-     - -0.010
+     - 0.565
    * - xbar
      - ``link<s><k>_valid``, ``_end``, ``_data`` out
      - slice flop
-     - 0.417
-     - -0.010
+     - 0.565
    * - order_slice
      - ``src<s>_valid``, ``_end``, ``_data`` in
      - xbar flop
-     - 0.499
-     - 0.045
+     - 0.565
    * - order_slice
      - ``rst_n`` in
      - top flop
-     - 0.499
-     - 0.045
+     - 0.565
    * - order_slice
      - ``src<s>_credit`` out
      - xbar flop
-     - 0.417
-     - -0.010
+     - 0.565
    * - order_slice
      - ``stat_idle``, ``stat_issued`` out
      - top flop
-     - 0.417
-     - -0.010
+     - 0.565
    * - order_slice
      - ``out_ready`` in
      - top port
-     - 0.331
-     - 0.0
+     - 0.390
    * - order_slice
      - ``out_valid``, ``out_data`` out
      - top port
-     - 0.331
-     - 0.0
+     - 0.390
    * - both
      - ``scan_in`` in, ``scan_out`` out (``shift``)
      - top port
-     - 5.0
-     - 0.0
+     - 5.5
+   * - both
+     - ``scan_in`` in, ``scan_out`` out (``func``)
+     - top port
+     - 0.565
+
+The asynchronous paths are bounded rather than budgeted. In the top,
+``rst_n`` must reach its flops within one core period and ``presetn`` within
+10 ns, and every path between ``clk`` and ``pclk`` within one core period.
+None of them has a hold check, because each ends at a synchronizer or carries
+data that a synchronized request qualifies.
 
 These budgets are estimates until the layout measures the real clock-to-output,
-wire and skew, and flat timing across the levels is the check. For slices 0
+wires and skew, and flat timing across the levels is the check. For slices 0
 to 2 the reset and status lines run over the slice column to the south
-channel, far longer than a channel. They fit because the port flops sit at the
-pins and use little of their 380 ps share, which flat timing confirms.
+channel, far longer than a channel. They rely on the port flops sitting at the
+pins and using little of their 350 ps, which flat timing has to confirm.
 
 Second stepping
 ===============
@@ -937,7 +951,7 @@ so the first stepping already meets the second's figures where the ECO cannot
 reach:
 
 - the macro clock offset covers 10 ps of hold uncertainty
-- the pass-through repeaters in the channels between slices, about 66 um of M7
+- the pass-through repeaters in the channels between slices, about 65 um of M7
   apart, are sized for 80 ps
 - the base flow repairs slew toward 80 ps and hold with 5 ps of extra margin
   where that costs little
@@ -950,8 +964,42 @@ the failing endpoints are counted against 3% of each level's instances.
 Sizing
 ======
 
-``HEAD_DEPTH`` is chosen from the first synthesis of each level to come
-nearest 108,000 placed cells in all.
+``HEAD_DEPTH`` is set from the first synthesis of each level, at the slow
+corner and before scan insertion, placement and clock tree. Only the slice
+depends on it. The crossbar has 15,782 cells (7,144 registers) and the top's
+own logic 4,091 cells (1,868 registers).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``HEAD_DEPTH``
+     - order_slice cells
+     - order_slice registers
+     - Four slices, xbar and top
+   * - 3
+     - 7,239
+     - 2,582
+     - 48,829
+   * - 4
+     - 8,817
+     - 3,098
+     - 55,141
+   * - 5
+     - 10,471
+     - 3,614
+     - 61,757
+   * - 6
+     - 11,982
+     - 4,130
+     - 67,801
+
+We chose 6, the value that comes nearest 108,000 placed cells in all. Even
+so the first synthesis is about 40,000 cells short of that total, because
+every level came out well under its estimate (19,000 cells a slice, 21,000 for
+the crossbar and 11,000 for the top). Placement, scan insertion, the clock
+tree and repair buffers add cells, but 108,000 is not reached, and no logic is
+added to reach a size.
 
 Protocol models
 ===============
