@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=backpressure",
       "+test=head_run"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/quad_ref_model.sv",
