@@ -1,0 +1,297 @@
+set flow_dir   [file normalize [file dirname [info script]]]
+set level      $::env(LEVEL)
+set build_root [file normalize $::env(BUILD_ROOT)]
+set build_dir  [file join $build_root $level]
+set platform   $::env(PLATFORM_DIR)
+
+set partition_masters {}
+set macro_masters {}
+set pass_stages {}
+set settings_file [file join $flow_dir settings $level.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  set settings_file [file normalize $::env(FLOW_SETTINGS)]
+}
+source $settings_file
+if {[info exists macro_master]} {
+  lappend macro_masters $macro_master
+}
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+# LIBRARIES
+# Placement is timed at the slow corner only. The macro ships a typical view alone.
+proc read_libraries {} {
+  foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+  foreach master $::macro_masters {
+    read_liberty $::platform/lib/NLDM/$master.lib
+  }
+  foreach master $::partition_masters {
+    read_liberty [file join $::build_root $master $master.lib]
+  }
+}
+
+proc read_physical {} {
+  read_lef $::platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $::macro_masters {
+    read_lef $::platform/lef/$master.lef
+  }
+  foreach master $::partition_masters {
+    read_lef [file join $::build_root $master $master.lef]
+  }
+}
+
+# CONSTRAINTS
+# The timer only warns about objects that an SDC line names and the design
+# lacks, so the warnings are collected and stop the flow.
+proc read_constraints {stage} {
+  set log [file join $::build_dir ${stage}_sdc.log]
+  log_begin $log
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  log_end
+  set stream [open $log]
+  set unmatched [regexp -all -line -inline {^.*(?:not found|does nothing|matches nothing).*$} [read $stream]]
+  close $stream
+  if {[llength $unmatched] > 0} {
+    fail "constraints name objects that do not exist:\n[join $unmatched \n]"
+  }
+  source $::platform/setRC.tcl
+}
+
+# check_setup counts an endpoint that only a set_max_delay bounds (a reset or
+# a crossing into a synchronizer) as unconstrained, so an endpoint stops the
+# flow only when no timed path reaches it. Ports without a delay are listed in
+# the full report and do not stop it.
+proc check_constraints {stage} {
+  check_setup -verbose > [file join $::build_dir ${stage}_check_setup_all.rpt]
+  set report [file join $::build_dir ${stage}_check_setup.rpt]
+  if {![check_setup -verbose -no_clock -generated_clocks -loops > $report]} {
+    fail "check_setup found unclocked registers or loops, see $report"
+  }
+  set listing [file join $::build_dir ${stage}_unconstrained.rpt]
+  check_setup -verbose -unconstrained_endpoints > $listing
+  set stream [open $listing]
+  set untimed {}
+  foreach line [split [read $stream] \n] {
+    if {[string match "  *" $line]} {
+      set pin [string trim $line]
+      if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
+        lappend untimed $pin
+      }
+    }
+  }
+  close $stream
+  if {[llength $untimed] > 0} {
+    fail "[llength $untimed] endpoints are not timed, such as [lrange $untimed 0 4]"
+  }
+}
+
+# CELL RULES
+# The kit's smallest drive strengths and the scan and gate cells are left to
+# the netlist, as in the platform's own flow.
+proc set_cell_rules {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# SUPPLIES
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    fail "$open supply pins are not connected"
+  }
+
+  # A macro is joined to the grid only where a supply via lands on it.
+  set vias [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          dict lappend vias [$net getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set area [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND} || ![dict exists $vias [$net getName]]} {
+        continue
+      }
+      set landed 0
+      foreach point [dict get $vias [$net getName]] {
+        lassign $point x y
+        if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
+          set landed 1
+          break
+        }
+      }
+      if {!$landed} {
+        puts "no [$net getName] via lands on [$inst getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    fail "$open macro supply pins are not reached by the grid"
+  }
+}
+
+# MACRO LEGALITY
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db] getTech]
+  set step [expr {[$grid hasManufacturingGrid] ? [$grid getManufacturingGrid] : 1}]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![$inst isFixed]} {
+      puts "macro $name is not fixed"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {[$box xMin] % $step != 0 || [$box yMin] % $step != 0} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach {other other_rect} $boxes {
+      lassign $other_rect x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        puts "macros $name and $other overlap"
+        incr faults
+      }
+    }
+    lappend boxes $name $rect
+  }
+  if {$faults > 0} {
+    fail "$faults macro placement faults"
+  }
+}
+
+# CHECKPOINTS
+proc load_checkpoint {name stage} {
+  read_libraries
+  read_db [file join $::build_dir $name.odb]
+  read_constraints $stage
+}
+
+proc save_checkpoint {name} {
+  write_db  [file join $::build_dir $name.odb]
+  write_def [file join $::build_dir $name.def]
+}
+
+# CLOCK TRACE
+# Walks from a register clock pin back through clock gates, buffers and
+# inverters to the port that drives it.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set inputs {}
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          lappend inputs $candidate
+        }
+      }
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set next [lindex $inputs 0]
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+proc is_scan_excluded {name} {
+  foreach pattern $::scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# REPORTS
+proc report_stage {stage} {
+  set report [file join $::build_dir ${stage}_timing.rpt]
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_design_area >> $report
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_design_area
+
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+}

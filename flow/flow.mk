@@ -1,0 +1,89 @@
+# LAYOUT
+FLOW_LEVELS := order_slice xbar quad_xbar
+LEVEL       ?= order_slice
+
+# The place-and-route command comes from tools/tools.mk. The scripts keep to
+# OpenROAD's commands, so openroad itself serves where it is not set.
+PNR          ?= openroad -threads 8 -exit
+VIEWER       ?= openroad -exit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_ROOT   ?= build
+
+FLOW_COMMON := flow/common.tcl flow/settings/partitions.tcl
+
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval NETLIST_$(level) ?= $(BUILD_ROOT)/$(level)/synth/$(level).v)\
+  $(eval SDC_$(level) ?= $(BUILD_ROOT)/$(level)/synth/$(level)_func.sdc))
+
+# The top reads the partitions as abstracts written from their placed databases.
+PARTITIONS_quad_xbar := xbar order_slice
+PARTITION_VIEWS_quad_xbar := $(foreach part,$(PARTITIONS_quad_xbar),\
+  $(BUILD_ROOT)/$(part)/$(part).lef $(BUILD_ROOT)/$(part)/$(part).lib)
+
+# FLOW_SETTINGS can name another settings file for every stage.
+flow_env = LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=$(NETLIST_$(1)) SDC_FILES="$(SDC_$(1))" FLOW_SETTINGS=$(FLOW_SETTINGS)
+
+.PHONY: FORCE
+FORCE:
+
+# STAGE RULE
+# $(1) level, $(2) stage, $(3) script, $(4) input files, $(5) product.
+# A stage runs again when the content of its inputs changes, as its .inputs
+# file of checksums records, not when their dates alone change.
+define flow_stage
+$(BUILD_ROOT)/$(1)/$(2).inputs: FORCE $(4)
+	@mkdir -p $(BUILD_ROOT)/$(1)
+	@md5sum $(4) $(FLOW_COMMON) flow/settings/$(1).tcl $(FLOW_SETTINGS) flow/$(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD_ROOT)/$(1)/$(or $(5),$(2).odb): $(BUILD_ROOT)/$(1)/$(2).inputs
+	@echo "$(1): $(2)"
+	@$(flow_env) $(PNR) flow/$(3) > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
+endef
+
+define flow_level
+$(call flow_stage,$(1),1_floorplan,floorplan.tcl,\
+  $(NETLIST_$(1)) $(SDC_$(1)) $(PARTITION_VIEWS_$(1)))
+$(call flow_stage,$(1),2_pdn,pdn.tcl,\
+  $(BUILD_ROOT)/$(1)/1_floorplan.odb $(SDC_$(1)))
+$(call flow_stage,$(1),3_scan_swap,scan_swap.tcl,\
+  $(BUILD_ROOT)/$(1)/2_pdn.odb $(SDC_$(1)))
+$(call flow_stage,$(1),4_global_place,place.tcl,\
+  $(BUILD_ROOT)/$(1)/3_scan_swap.odb $(SDC_$(1)))
+$(call flow_stage,$(1),5_scan_stitch,scan_stitch.tcl,\
+  $(BUILD_ROOT)/$(1)/4_global_place.odb $(SDC_$(1)))
+$(call flow_stage,$(1),6_detail_place,detail_place.tcl,\
+  $(BUILD_ROOT)/$(1)/5_scan_stitch.odb $(SDC_$(1)))
+$(call flow_stage,$(1),7_abstract,abstract.tcl,\
+  $(BUILD_ROOT)/$(1)/6_detail_place.odb $(SDC_$(1)),$(1).lef)
+
+$(BUILD_ROOT)/$(1)/$(1).lib: $(BUILD_ROOT)/$(1)/$(1).lef
+
+$(BUILD_ROOT)/$(1)/$(1).png: $(BUILD_ROOT)/$(1)/6_detail_place.odb flow/picture.tcl
+	@echo "$(1): picture"
+	@QT_QPA_PLATFORM=offscreen $(flow_env) PICTURE_DEF=$(BUILD_ROOT)/$(1)/6_detail_place.def \
+	  $(VIEWER) flow/picture.tcl > $(BUILD_ROOT)/$(1)/picture.log 2>&1 \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/picture.log; exit 1; }
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# TARGETS FOR LEVEL
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place abstract picture check_floorplan
+floorplan:    $(BUILD_ROOT)/$(LEVEL)/1_floorplan.odb
+pdn:          $(BUILD_ROOT)/$(LEVEL)/2_pdn.odb
+scan_swap:    $(BUILD_ROOT)/$(LEVEL)/3_scan_swap.odb
+global_place: $(BUILD_ROOT)/$(LEVEL)/4_global_place.odb
+scan_stitch:  $(BUILD_ROOT)/$(LEVEL)/5_scan_stitch.odb
+place:        $(BUILD_ROOT)/$(LEVEL)/6_detail_place.odb
+abstract:     $(BUILD_ROOT)/$(LEVEL)/$(LEVEL).lef
+picture:      $(BUILD_ROOT)/$(LEVEL)/$(LEVEL).png
+
+# CHECK_INPUT and CHECK_SETTINGS can name a database, DEF or settings file to
+# hold to the targets in place of the level's own.
+CHECK_INPUT ?= $(BUILD_ROOT)/$(LEVEL)/6_detail_place.odb
+check_floorplan: $(if $(filter $(BUILD_ROOT)/%,$(CHECK_INPUT)),$(CHECK_INPUT))
+	@$(call flow_env,$(LEVEL)) FLOW_SETTINGS=$(CHECK_SETTINGS) CHECK_INPUT=$(CHECK_INPUT) \
+	  $(PNR) flow/check_floorplan.tcl

@@ -1,0 +1,63 @@
+source [file join [file dirname [info script]] partitions.tcl]
+
+# FLOORPLAN
+set die_size       $top_die_size
+set core_margin    $top_core_margin
+set core_size      [list [expr {[lindex $top_die_size 0] - 2 * $top_core_margin}] \
+                         [expr {[lindex $top_die_size 1] - 2 * $top_core_margin}]]
+set target_utilization {}
+set partition_masters {xbar order_slice}
+set macro_halo     2.16   ;# covers the link channel, so no cell lands between the partitions
+
+# LAYERS
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set top_layer      M7
+set supply_layer   M7
+
+# PINS
+set pin_sides {
+  re*        west
+  ds*        east
+  pt_in*     north
+  pt_out*    south
+  apb_*      south
+  pclk       south
+  presetn    south
+  clk        south
+  rst_n      south
+  scan_*     south
+  test_mode  south
+}
+set horizontal_pin_layer M4
+set vertical_pin_layer   M5
+
+# TAPS
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+# M5 straps feed the rails in the channels. M6 and M7 run over the whole die,
+# and M6 lands on the partitions' M5 supply pins.
+set rail_pitch 0.54
+set straps {
+  M5 {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
+  M6 {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+  M7 {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
+}
+set partition_connect {M5 M6}
+
+# SCAN
+set scan_chains {clk {20 21} pclk {22}}   ;# clock root and its scan port bits
+set scan_exclude {*.stage1_q* *.stage2_q*}
+
+# PLACEMENT
+# Each pass-through flop is placed under its own pin, stage 1 in the north
+# channel and stage 2 in the south channel, six rows deep, since six pins span
+# one flop's width.
+set place_density 0.55
+set pass_stages {
+  {u_pass_through.stage1_data_q} north
+  {u_pass_through.stage2_data_q} south
+}
+set pass_rows 6
