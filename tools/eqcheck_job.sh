@@ -4,6 +4,9 @@ level=$1
 clocks=$2
 golden_x=$3
 shift 3
+candidate=${CANDIDATE:-synth/$level.v}
+report_dir=${REPORT_DIR:-eqcheck}
+reference=${REFERENCE:-eqcheck/ref.v}
 
 quote() { printf "'%s'" "$1"; }
 join() { first=1; for item in "$@"; do [ $first -eq 1 ] || printf ', '; quote "$item"; first=0; done; }
@@ -16,8 +19,8 @@ fi
 
 cat <<JOB
 input_paths:
-  - ['eqcheck/ref.v', 'eqcheck/ref.v.boxes']
-  - ['synth/$level.v', 'eqcheck/ref.v.boxes']
+  - ['$reference', '$reference.boxes']
+  - ['$candidate', '$reference.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [$(join "$@")]
@@ -30,6 +33,6 @@ constants: {scan_en: 0, test_mode: 0}
 hints: ['synth/stages']
 threads: 4
 budget_wall_s: 3600
-report_json: 'eqcheck/report.json'
-log_file: 'eqcheck/eqcheck.log'
+report_json: '$report_dir/report.json'
+log_file: '$report_dir/eqcheck.log'
 JOB

@@ -111,3 +111,24 @@ SIM_RUN = $(POPPY) sim --top $(SIM_TOP) --timescale 1ns/1ps --threads $(SIM_THRE
 # The layout scripts keep to OpenROAD's commands. Layouts pass to other tools as DEF.
 PNR_THREADS ?= 8
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -exit
+
+# EQUIVALENCE OF THE PLACED NETLIST
+# The netlist written from a layout checkpoint with scan flops swapped in and
+# the chains stitched, against the RTL, with scan_en and test_mode held at 0.
+# The scan outputs exist only in the netlist's chains, so they come off the
+# reference and off a copy of the netlist.
+PLACED_STAGE ?= 5_scan_stitch
+
+.PHONY: eqcheck-placed
+eqcheck-placed: build/$(LEVEL)/$(PLACED_STAGE).odb
+	@mkdir -p build/$(LEVEL)/eqcheck_placed
+	NETLIST_STAGE=$(PLACED_STAGE) $(call flow_env,$(LEVEL)) $(PNR) flow/write_netlist.tcl \
+	    > build/$(LEVEL)/eqcheck_placed/netlist.log 2>&1 || { tail -20 build/$(LEVEL)/eqcheck_placed/netlist.log; exit 1; }
+	sed -E -e '/^ *scan_out,$$/d' -e '/^ *output \[[0-9]+:0\] scan_out;$$/d' -e '/^ *assign scan_out\[[0-9]+\] = /d' \
+	    build/$(LEVEL)/netlist/$(PLACED_STAGE).v > build/$(LEVEL)/eqcheck_placed/netlist.v
+	! grep -q scan_out build/$(LEVEL)/eqcheck_placed/netlist.v
+	$(GATESYN) ref --top $(LEVEL) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIB)) $(addprefix --blackbox ,$(BOXES_$(LEVEL))) \
+	    --remove-port scan_out --findings build/$(LEVEL)/eqcheck_placed/ref.findings -o build/$(LEVEL)/eqcheck_placed/ref.v $(RTL_$(LEVEL))
+	CANDIDATE=eqcheck_placed/netlist.v REFERENCE=eqcheck_placed/ref.v REPORT_DIR=eqcheck_placed \
+	    tools/eqcheck_job.sh $(LEVEL) "$(CLOCKS_$(LEVEL))" $(GOLDEN_X) $(SLOW_LIBS) $(MACRO_LIB) > build/$(LEVEL)/eqcheck_placed/job.yaml
+	cd $(BUILD_REAL)/$(LEVEL) && $(EQCHECK) --config eqcheck_placed/job.yaml
