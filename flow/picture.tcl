@@ -5,7 +5,7 @@ read_def $::env(PICTURE_DEF)
 
 # VIEWS
 # Display controls only work inside the viewer, so the drawing runs there. The
-# full view shows cells and pins, the small one the grid over the outline.
+# full view shows cells and pins, the small one the same without names.
 proc draw_pictures {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -23,10 +23,8 @@ proc draw_pictures {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -resolution [expr {$size / 2000.0}] [file join $::build_dir $::level.png]
 
-  gui::set_display_controls "Nets/Power" visible true
-  gui::set_display_controls "Nets/Ground" visible true
-  gui::set_display_controls "Misc/Scale bar" visible false
-  save_image -resolution [expr {$size / 800.0}] [file join $::build_dir ${::level}_small.png]
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  save_image -resolution [expr {$size / 700.0}] [file join $::build_dir ${::level}_small.png]
 }
 
 gui::show draw_pictures false
