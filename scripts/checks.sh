@@ -34,18 +34,18 @@ for level in order_slice xbar quad_xbar; do
 done
 
 # LAYOUT THROUGH PLACEMENT
-# Synthesis of every level, then the slice through global placement and scan
-# stitching; each step runs only if the one before it passed.
+# Synthesis of every level, then the slice through global placement, scan
+# stitching and detailed placement; each step runs only if the one before it
+# passed.
 layout_checks() {
   run_check synthesis make synth || return
   grep -q PASS "$LOG_DIR/synthesis.status" || return
-  run_check place_order_slice make scan_stitch LEVEL=order_slice
+  run_check place_order_slice make place LEVEL=order_slice
   grep -q PASS "$LOG_DIR/place_order_slice.status" || return
-  run_check equivalence_order_slice make eqcheck-placed LEVEL=order_slice
-  run_check floorplan_order_slice make check_floorplan LEVEL=order_slice \
-    CHECK_INPUT=build/order_slice/5_scan_stitch.odb
+  run_check equivalence_order_slice make eqcheck-placed LEVEL=order_slice PLACED_STAGE=6_detail_place
+  run_check floorplan_order_slice make check_floorplan LEVEL=order_slice
   run_check early_order_slice signoff_partial signoff/order_slice.toml \
-    --early build/order_slice/5_scan_stitch.def --out build/signoff/order_slice.early
+    --early build/order_slice/6_detail_place.def --out build/signoff/order_slice.early
   run_check early_xbar signoff_partial signoff/xbar.toml \
     --early build/xbar/synth/xbar.v --out build/signoff/xbar.early
   run_check early_quad_xbar signoff_partial signoff/quad_xbar.toml \
