@@ -1,0 +1,72 @@
+Runs
+====
+
+Each run names the commit whose files it built. Timing is setup slack at the
+slow corner with ideal clocks, 5% derates and 28 ps setup uncertainty, as the
+placement stages report it; nothing here has a clock tree, routing or
+extracted parasitics yet, so hold, overflow and DRC columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - r01
+     - caa861c
+     - order_slice (HEAD_DEPTH 3 to 6)
+     - synthesis
+     - met by estimate
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,239 to 11,982
+     -
+   * - r03
+     - b03dd46
+     - order_slice
+     - detailed placement
+     - +75.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,518
+     - 4,761 with macros
+   * - r03
+     - b03dd46
+     - xbar
+     - detailed placement
+     - +136.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,010
+     - 3,973
+   * - r03
+     - b03dd46
+     - quad_xbar
+     - detailed placement
+     - +138.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,097
+     - top cells only
+
+r02 is a testbench and mutant run and has no layout figures. Records:
+
+- r01_synthesis.rst: first synthesis of every level and the choice of HEAD_DEPTH
+- r02_bench_mutants.rst: the testbench and mutants on the first RTL
+- r03_placement.rst: every level through detailed placement
