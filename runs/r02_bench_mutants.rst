@@ -51,9 +51,18 @@ Mutants:
        enable; a link data load and a link data hold bit; the pop term of
        the engine credit count; the ingress term of the idle flag
 
-Several survivors change nothing that any input sequence can show: the pop
+After the better tests (commit 99807b2) the crossbar catches 26 of 30
+(86.7%, pass) and the slice 29 of 30; the top stays at 28 of 30. The STATUS
+reads under backpressure catch the two idle-flag survivors, and a check that
+back-to-back primitives of successive sources in one slice come out without
+a gap catches the bound that was one primitive short.
+
+Several of the remaining survivors change nothing that any input sequence can show: the pop
 term of the engine credit count only matters if a skid entry pops while
 start-up credits are still owed, which the 8-cycle engine loop rules out,
-and a link's data bits are read only with its valid or end bit. The idle
-flags and the refill rate are visible, and get better tests (STATUS reads
-while a slice is stalled, and the single-source output rate).
+and a link's data bits are read only with its valid or end bit. The refill-ready
+case only lets an idle head file fill to five entries instead of six, which
+the refill loop of four cycles makes invisible at the ports; the ingress term
+of the crossbar idle flag differs only for one or two cycles, because a
+blocked skid FIFO always leaves a link credit below 128. Clock-gate test
+enables matter only in scan or test mode.

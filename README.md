@@ -44,7 +44,8 @@ Closed:
 - The whole RTL, with the project's own macro model and assertions of the three
   architectural limits.
 - The self-checking top-level testbench with the reference model: all twelve
-  runs pass at every level; the workload gives 1.0000.
+  runs pass at every level; the workload gives 1.0000. Mutants pass at every
+  level (slice 29, crossbar 26, top 28 of 30 caught; r02).
 - Constraints by mode (func, shift) for every level, in ps, with the port budgets
   counted from the mean clock arrival.
 - Synthesis, floorplan, power grid, scan flop swap, global placement, scan
@@ -54,8 +55,6 @@ Closed:
 
 Open:
 
-- Mutants of `xbar`: 25 of 30 caught against a bar of 26; better tests of the
-  idle flags are under way (r02).
 - The Murphi protocol models (`make model`).
 - Clock trees, routing, GDS, the partitions' Liberty views by corner and the
   whole sign-off of every level; nothing is signed off.
