@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
+include scripts/checks.mk
 include model/model.mk
 
 .PHONY: test help
