@@ -57,10 +57,10 @@ build/$(1)/synth/$(1).v: $$(RTL_$(1)) build/$(1)/synth/$(1)_func.sdc build/$(1)/
 	@grep -E "FLOW-040|FLOW-046|PROOF-001" build/$(1)/synth/synth.log
 	@cat build/$(1)/synth/vt_share.txt
 
-.PHONY: synth-$(1) eqcheck-$(1)
+.PHONY: synth-$(1) equivalence-$(1)
 synth-$(1): build/$(1)/synth/$(1).v
 
-eqcheck-$(1): build/$(1)/synth/$(1).v
+equivalence-$(1): build/$(1)/synth/$(1).v
 	@mkdir -p build/$(1)/eqcheck
 	$$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$(SLOW_LIBS) $$(MACRO_LIB)) $$(addprefix --blackbox ,$$(BOXES_$(1))) \
 	    --findings build/$(1)/eqcheck/ref.findings -o build/$(1)/eqcheck/ref.v $$(RTL_$(1))
@@ -69,9 +69,9 @@ eqcheck-$(1): build/$(1)/synth/$(1).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 synth: $(addprefix synth-,$(LEVELS))
-eqcheck: $(addprefix eqcheck-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
 
 # SLICE SIZE BY HEAD_DEPTH
 # Each trial synthesizes the slice from a copy of the package under build/.
@@ -119,8 +119,8 @@ PNR = $(LAYPNR) -threads $(PNR_THREADS) -exit
 # reference and off a copy of the netlist.
 PLACED_STAGE ?= 5_scan_stitch
 
-.PHONY: eqcheck-placed
-eqcheck-placed: build/$(LEVEL)/$(PLACED_STAGE).odb
+.PHONY: equivalence-placed
+equivalence-placed: build/$(LEVEL)/$(PLACED_STAGE).odb
 	@mkdir -p build/$(LEVEL)/eqcheck_placed
 	NETLIST_STAGE=$(PLACED_STAGE) $(call flow_env,$(LEVEL)) $(PNR) flow/write_netlist.tcl \
 	    > build/$(LEVEL)/eqcheck_placed/netlist.log 2>&1 || { tail -20 build/$(LEVEL)/eqcheck_placed/netlist.log; exit 1; }
