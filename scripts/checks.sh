@@ -42,7 +42,7 @@ layout_checks() {
   grep -q PASS "$LOG_DIR/synthesis.status" || return
   run_check place_order_slice make place LEVEL=order_slice
   grep -q PASS "$LOG_DIR/place_order_slice.status" || return
-  run_check equivalence_order_slice make eqcheck-placed LEVEL=order_slice PLACED_STAGE=6_detail_place
+  run_check equivalence_order_slice make equivalence-placed LEVEL=order_slice PLACED_STAGE=6_detail_place
   run_check floorplan_order_slice make check_floorplan LEVEL=order_slice
   run_check early_order_slice signoff_partial signoff/order_slice.toml \
     --early build/order_slice/6_detail_place.def --out build/signoff/order_slice.early

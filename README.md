@@ -76,7 +76,7 @@ pictures, Verilator, KLayout) come from the machine.
 | `make synth` | synthesis of every level into build/LEVEL/synth/ |
 | `make place LEVEL=quad_xbar` | every level through detailed placement (partitions first) |
 | `make check_floorplan LEVEL=order_slice` | the floorplan and scan targets on a placed level |
-| `make eqcheck-placed LEVEL=order_slice` | equivalence of the placed, stitched netlist with the RTL |
+| `make equivalence-placed LEVEL=order_slice` | equivalence of the placed, stitched netlist with the RTL |
 | `make bench TEST=workload` | one testbench run in the simulator |
 | `make model` | the protocol models (outside CI) |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
