@@ -58,6 +58,9 @@
       "tb/quad_xbar_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

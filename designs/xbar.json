@@ -46,6 +46,9 @@
       "tb/quad_xbar_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_xbar",
     "plusargs": [
