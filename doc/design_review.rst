@@ -5,8 +5,12 @@ Design review
 The plan was worked through concrete cases before design work started, and
 it was corrected for each fault found. Each row gives the failing case, its
 severity, the fix and what covers it. The testbench runs are named by their
-plusargs, the RTL assertions by their labels, and the Murphi models
-``model/message.m`` and ``model/slice_pipeline.m`` run under ``make model``.
+plusargs, the RTL assertions by their labels, and the runs of the Murphi
+models ``model/message.m`` and ``model/slice_pipeline.m`` by their names in
+``make model`` and ``make model-variants``. A variant takes one part of the
+fix away and must fail. The traces in ``tests/cases`` are written from the
+models' counterexamples at full size, and the specification (section Protocol
+models) gives the sizes and results.
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +28,31 @@ plusargs, the RTL assertions by their labels, and the Murphi models
      - high
      - A floor register per source, loaded with the sequence of a quad
        counted into an empty queue and with each issued sequence, so the
-       bound never moves backward.
-     - ``+test=stale_bound`` against the reference model. The assertions
-       ``head_bound``, ``fill_bound``, ``beat_bound`` and ``bound_forward``
-       in ``issue_select``. ``model/slice_pipeline.m`` with a small sequence
-       space and the refill gap.
+       bound never moves backward. The bound register that holds the floor
+       is loaded from next-state values.
+     - ``+test=stale_bound``, which replays ``stale_bound_overtake.txt``
+       against the reference model, and ``+test=head_run``, which replays
+       ``bound_register_lag.txt``. The assertions ``head_bound``,
+       ``fill_bound``, ``beat_bound`` and ``bound_forward`` in
+       ``issue_select``. The model runs ``slice_pipeline``,
+       ``slice_pipeline_head1`` (the full refill gap after each pop) and
+       ``slice_pipeline_three``, and the variants ``no_floor``,
+       ``bound_from_registers`` and ``refill_lag_two``, which fail.
    * - R2
      - Engines 1 to 3 end culled primitives up to 2047 while primitive 0
        waits, every slice holds ``bound[3] = 2051``, ``older(0, 2051)`` is
        false, and quad 0 never issues.
      - high
-     - Engines keep the span at 2044 or less, which the testbench asserts.
+     - Engines keep the span at 2044 or less, with the primitive that each
+       engine has open counted even when it has sent nothing, which the
+       testbench asserts.
      - ``+test=span_limit``, which stalls one depth slice until the span
-       limit with a watchdog on the outputs. ``model/message.m`` with its
-       sequence space scaled down and the engines run to the limit.
+       limit with a watchdog on the outputs, and replays
+       ``span_limit_deadlock.txt`` (the legal case at 2044, which must
+       drain) and ``marker_race.txt``. The model runs ``message`` and
+       ``message_liveness`` with the engines run to the scaled limit, and the
+       variants ``span_past_limit``, ``span_without_open_primitives`` and
+       ``untimed_span``, which fail.
    * - R3
      - With a marker as a beat of its own, a primitive of *Q* quads costs
        *Q* + 1 beats, which caps one-quad primitives at 0.5 quads a cycle a

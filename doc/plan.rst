@@ -175,7 +175,8 @@ Engines and crossbar
   ended one at 2044 sequences or less. The block cannot check this, and the
   testbench asserts it. For this rule a primitive is issued once all its quads
   have been issued, and a primitive without quads once its end beat has been
-  accepted.
+  accepted. The primitive that each engine has open counts as unissued, even
+  when it has sent nothing yet.
 
 Slice state
 -----------
@@ -208,6 +209,34 @@ is empty and the queue is not, that register holds the floor value, which is
 the last issued sequence or the sequence of the quad counted into an empty
 queue. Bounds and markers keep only ``seq[11:2]``, since ``seq[1:0]`` is the
 source.
+
+The bound register is loaded at each edge with the bound that holds after
+that edge, worked out from next-state values. The first case that applies
+decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - At the edge
+     - ``bound[u]`` loads
+   * - a quad of *u* is counted into an empty queue, or into one that an issue
+       from *u* empties at the same edge
+     - the counted quad's sequence
+   * - the queue is empty, or an issue empties it, and no quad is counted
+     - ``marker[u] + 4``, from a marker counted at the same edge if there is
+       one
+   * - an issue from *u* leaves an entry in the head file
+     - the next head
+   * - a refill enters a head file that is empty or that an issue empties
+     - the refilled sequence
+   * - none of these
+     - the value it holds, which after an issue is the issued sequence
+
+A bound loaded from the current registers instead would keep the issued
+sequence for a cycle after each pop. The next head of the same source could
+then issue on that stale bound, ahead of an older primitive that is still
+open.
 
 Issue
 -----
@@ -244,7 +273,8 @@ still deliver to the slice. We take the three cases of the bound in turn.
 
 Without ``floor[u]`` the bound would fall back to the last issued sequence
 whenever a queue restarts from empty, and a quad newer than the one just
-counted could overtake it.
+counted could overtake it. The slice pipeline model finds this overtaking as
+soon as the floor load is taken out (section Protocol models).
 
 Why bounds never move backward
 ------------------------------
@@ -311,7 +341,7 @@ is older than ``bound[u]``. Once the output buffer has room, which needs only
 that the depth slice raises ``ready`` again, *q* issues.
 
 The same argument then applies to the next quad, so the block never
-deadlocks.
+deadlocks. Both models check this at their sizes.
 
 Why the span is limited to 2044
 -------------------------------
@@ -320,22 +350,53 @@ The newest ended primitive is at most *P* + 2044, so each ``marker[u]`` is at
 most *P* + 2044 and each ``marker[u] + 4`` at most *P* + 2048. The comparison
 ``older(P, b)`` holds for all *b* from *P* + 1 to *P* + 2048, so the bound of
 each idle source stays inside the window and the oldest quad becomes eligible
-as shown. With a span of 2047, the bound of a source could reach *P* + 2051,
-``older(P, P + 2051)`` is false, and the oldest quad would never issue while
-the engines wait for it.
+as shown. With a span of 2045, engine *P* + 1 mod 4 could end *P* + 2045, its
+bound would reach *P* + 2049, ``older(P, P + 2049)`` is false, and the oldest
+quad would never issue while the engines wait for it. The limit is therefore
+tight. The message model drains from every state at the limit and deadlocks
+one sequence past it.
 
-The limit also keeps the heads inside the window. A quad belongs at most to the
-primitive after its engine's newest ended one, so to *P* + 2048 at most, and
-*P* + 2048 belongs to the engine of *P*. The bounds of the other sources are
-newer than *P* once the markers and refills of the primitives before *P* have
-arrived, so no head is 2048 or more ahead of another source's bound. A bound
-lags behind *P* only while a refill after an issue, or the marker of a
-primitive without quads, is still in the pipeline, which lasts a few cycles
-after that primitive issued or was accepted. A quad that the span let its
-engine send only after that needs eight edges from its port to a head file,
-longer than the refill and longer than the six edges in which a marker is
-counted. We rely on this margin, and the slice pipeline model checks it with
-the sequence space scaled down.
+The span counts the primitive that each engine has open, whether it has sent
+quads or not, because the engine can still send quads of it. If it were left
+out, the other engines could end primitives more than the window beyond it.
+Their quads would then compare as older than the open primitive, which is that
+engine's bound in a slice where its queue is empty, and could issue ahead of
+its quads. The slice pipeline model finds such a case when the open
+primitives are taken out of the span.
+
+The limit also keeps the heads inside the window, but only together with the
+latency of the pipeline. A quad belongs at most to the primitive after its
+engine's newest ended one, so to *P* + 2048 at most, and *P* + 2048 belongs to
+the engine of *P*. Once the markers and refills of the primitives before *P*
+have arrived, the bounds of the other sources are newer than *P*, so no head
+is more than 2047 ahead of another source's bound. That leaves a margin of one
+sequence number, and a bound that still lags behind *P* could be passed by a
+quad sent after *P* moved on. A bound lags behind *P* in two cases:
+
+- ``floor[u]`` after an issue from *u*, until the refill reaches the head
+  file. It trails the oldest quad of *u* in the queue by at most three cycles
+  after the pop.
+- ``marker[u]`` while the marker of a primitive without quads is on its way.
+  It is counted six edges after its beat was presented at the port.
+
+A quad that the span lets an engine send only after such an issue or end
+needs six edges from its port to its queue and issues at edge 9 at the
+earliest (section Head prefetch and HEAD_DEPTH), so both bounds have caught up
+by then.
+
+A backlog in a skid FIFO cannot widen this gap. Markers pop one a cycle, so a
+marker-only beat is held up only behind a quad of the same source that waits
+for link credit. That quad has not issued and belongs to an older primitive,
+so it holds back the oldest unissued primitive, and the span with it. This
+argument is reasoned and not model-checked.
+
+The message model has no timing, and when it takes the span from the
+primitives and quads alone it finds the race. It therefore also takes the
+span from the slices' bounds, in place of the latency. The slice pipeline
+model keeps the latency inside the slice, with engines that send in the cycle
+after a pop, sooner than real ones, and finds no overtaking at its sizes.
+The edges from the port to the link input flop are in neither model, and the
+testbench covers the marker case at full size with one trace.
 
 Pipeline
 ========
@@ -405,9 +466,10 @@ and can be popped at E4. The refill loop is therefore four cycles long, and
 - at 4 or more, a run of quads from one source issues at one quad per cycle
 - at 3, the same run gives three quads in four cycles
 
-Interleaved sources hide the loop, so only runs from one source show the
-difference. Depths of 5 and 6 add cells and no throughput, and we use 6 for
-size (section Sizing).
+A refill read is requested from registered state only, while the entries in
+the head file and the reads in flight leave a slot free. Interleaved sources
+hide the loop, so only runs from one source show the difference. Depths of 5
+and 6 add cells and no throughput, and we use 6 for size (section Sizing).
 
 A quad that arrives while its head file has room is read at once. Its read
 address is registered at edge 6, the edge that writes it into the macro, the
@@ -1004,9 +1066,184 @@ added to reach a size.
 Protocol models
 ===============
 
-Two Murphi models, run by ``make model`` outside CI, check the ordering
-protocol. The message model has two engines, two slices, queues of two entries
-and a small sequence space, with any message that a state does not expect
-taken as an error. The slice pipeline model follows one slice cycle by cycle
-with its tables and only the stalls and bypasses stated here. Both check
-order, credit ownership, data and freedom from deadlock.
+Two Murphi models check the ordering protocol at small sizes. The message
+model (``model/message.m``) holds the engines, the skid FIFOs, the link
+credits and the slice queues, and any message that a state does not expect is
+an error. The slice pipeline model (``model/slice_pipeline.m``) follows one
+slice cycle by cycle, from the link input flops through the macros, the head
+files and the bound registers to the output buffer, with only the stalls and
+bypasses given in this specification. ``make model`` runs both outside CI. It
+installs the model checker from the Debian package ``rumur`` if needed,
+compiles the generated C with ``-O2 -mcx16`` and runs it on two threads,
+and each run must end within five minutes.
+
+Sizes and results
+-----------------
+
+The models scale the sequence space to four primitives an engine (4 x
+engines). The window of ``older`` is half of it, and the span limit is the
+window less the number of engines, as 2044 is 2048 less 4 at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 14 12
+
+   * - Run
+     - Size
+     - States
+     - Time (s)
+   * - ``message``
+     - 2 engines, 2 slices, queues of 2, skid FIFOs of 2, head files of 1,
+       up to 2 quads a primitive, sequence space 8, span 2
+     - 3,930,864
+     - 168
+   * - ``message_liveness``
+     - as ``message`` with skid FIFOs of 1, and the model checker's liveness
+       check
+     - 704,040
+     - 57
+   * - ``slice_pipeline``
+     - 2 sources, queues of 2, head files of 2, up to 2 quads a primitive,
+       sequence space 8
+     - 2,474,944
+     - 168
+   * - ``slice_pipeline_head1``
+     - as ``slice_pipeline`` with head files of 1, so that each pop opens the
+       full four-cycle refill gap
+     - 1,283,808
+     - 98
+   * - ``slice_pipeline_three``
+     - 3 sources, queues of 1, head files of 1, one quad a primitive,
+       sequence space 12
+     - 786,024
+     - 152
+
+All five runs end with "No error found", in about 11 minutes together.
+
+What the models check
+---------------------
+
+- Engine and link credits are conserved. The pipeline model follows each link
+  credit through the pop, the port flop (E1), the crossbar flop (E2) and the
+  counter (E3).
+- Each issued quad matches the record of what was sent, so no quad is lost or
+  duplicated and the quads of a primitive issue in send order.
+- At an issue no other engine still has an older quad in flight or an older
+  primitive not yet ended.
+- No bound moves backward.
+- No bound is newer than a quad of its source in the slice, which is the
+  assertion of R1 in the design review.
+- An unexpected message is an error. These are a beat that is not of the next
+  primitive, a quad without credit, a credit overflow, a head-file overflow, a
+  macro read that meets a write to the same address and a read of an
+  unwritten entry.
+- The pipeline model builds eligibility as a table of pairwise comparisons,
+  and both models check that at most one head is eligible. The runs cover one
+  comparison (two sources) and three (three sources).
+- Some move toward draining is open whenever quads remain, which rules out
+  deadlock. The model checker's liveness check confirms this at skid FIFOs
+  of 1.
+
+Modelling decisions
+-------------------
+
+We made the following decisions in writing the models:
+
+- In the message model the links are atomic, because every link has the same
+  fixed delay, so a skid pop writes its beats into the queues at once.
+  Credits return at once, which only gives the engines more freedom, and
+  there is no output buffer.
+- In the pipeline model the crossbar and the engines are folded into an
+  environment that writes the link input flops directly. Its engines react in
+  the cycle after a pop, sooner than real engines can.
+- The slice of each quad is a free choice, without a slice map.
+- The oldest unissued primitive includes the primitive that each engine has
+  not yet ended, even if it has sent nothing, and a primitive without quads
+  counts as issued once it is ended.
+- ``floor[u]`` is a don't-care while the head file holds an entry or the
+  queue is empty. When a quad is counted at the same edge as an issue that
+  empties the queue, the floor takes the counted quad's sequence.
+- Refill requests come from registered state only, and the reads in flight
+  count against ``HEAD_DEPTH``.
+- The message model has no timing, so it measures the span from the slices'
+  bounds as well (section Why the span is limited to 2044).
+
+What the models leave out
+-------------------------
+
+- scan, clock gating, the APB unit and the copy
+- resets in the middle of traffic
+- the pass-through bus and the ``stat_*`` outputs
+- data fields other than the sequence and the quad's index
+- the contents of the output buffer, of which only the count is kept
+- four sources in the pipeline model, so the six-comparison form of
+  eligibility is not checked
+- queues of three entries, whose run passed 3.6 million states at 300 s,
+  still growing, and was cut
+- the edges from the raster port to the link input flop, and with them the
+  skid backlog argument in section Why the span is limited to 2044
+
+Findings
+--------
+
+``make model-variants`` takes one part of the design or of the span rule away
+in each variant, and each variant must fail. All six fail as expected, in
+about two minutes together. Four of them have a trace at full size in
+``tests/cases``, which the testbench replays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 20 22
+
+   * - Variant
+     - Change
+     - Result
+     - Trace and testbench run
+   * - ``no_floor``
+     - no floor load on a count into an empty queue
+     - a newer quad overtakes within 8 steps
+     - ``stale_bound_overtake.txt``, ``stale_bound``
+   * - ``bound_from_registers``
+     - bounds loaded from the current registers
+     - an eligible head is not its own bound
+     - ``bound_register_lag.txt``, ``head_run``
+   * - ``untimed_span``
+     - message model, span not taken from the slices' bounds
+     - a bound more than the window behind a later quad, in 13 steps
+     - ``marker_race.txt``, ``span_limit``
+   * - ``span_past_limit``
+     - message model, span one sequence past the limit, order checks off
+     - no drain move while quads remain, in 19 steps
+     - ``span_limit_deadlock.txt``, ``span_limit``
+   * - ``span_without_open_primitives``
+     - open primitives left out of the span
+     - a quad issues ahead, or a bound is newer than a quad of its source
+     - none
+   * - ``refill_lag_two``
+     - head files of 1, floor lag allowed two cycles instead of three
+     - a floor trails its queue past the allowed lag
+     - none
+
+We take the following from them:
+
+- The floor is needed, and with it the overtaking of R1 is not found.
+- The bound registers must be loaded from next-state values (section Slice
+  state), as ``issue_select`` does. ``bound_register_lag.txt`` sends two
+  quads of engine 0 back to back while primitive 1 is open.
+- The span rule keeps order only together with the timing of the pipeline
+  (section Why the span is limited to 2044). ``marker_race.txt`` ends an empty
+  primitive and lets the other engines move on at once.
+- The span limit is tight. ``span_limit_deadlock.txt`` is the legal case at
+  2044, with slice 0 stalled, and must drain.
+- Open primitives must count in the span, and the testbench's span assertion
+  includes them.
+- The floor lag of three cycles after a pop (section Why the span is limited
+  to 2044) is exact, because the check fails at two.
+
+The assertion of R1 is stronger than order needs. With queues of three, head
+files of 1 and engines that react in the cycle after a pop, a floor can alias
+against a quad of the same engine more than the window ahead, and the
+assertion fails, although no overtaking was found before that run was cut at
+300 s. Real engines would have to end about 512 primitives after the pop to
+get there, so ``fill_bound`` and ``beat_bound`` in ``issue_select`` should
+hold at full size.
