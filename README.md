@@ -52,10 +52,13 @@ Closed:
   stitching by location and detailed placement of every level, with partition
   abstracts feeding the top; every level meets the placement timing target.
 - `signoff run --early` passes (PARTIAL) on every level.
+- The Murphi models of the messages and of the slice pipeline (`make model`,
+  about 11 minutes, outside CI): credits, data, order and drain hold at their
+  sizes; their counterexamples are replayed by the testbench from tests/cases.
+- Coverage: the twelve runs reach the 90% line and branch bars at every level.
 
 Open:
 
-- The Murphi protocol models (`make model`).
 - Clock trees, routing, GDS, the partitions' Liberty views by corner and the
   whole sign-off of every level; nothing is signed off.
 - Hold, slew, IR drop, hold-buffer share and shift-mode timing are unmeasured.
