@@ -7,6 +7,7 @@ set platform   $::env(PLATFORM_DIR)
 set partition_masters {}
 set macro_masters {}
 set pass_stages {}
+set hold_cells {}
 set settings_file [file join $flow_dir settings $level.tcl]
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   set settings_file [file normalize $::env(FLOW_SETTINGS)]
@@ -22,16 +23,37 @@ proc fail {message} {
 }
 
 # LIBRARIES
-# Placement is timed at the slow corner only. The macro ships a typical view alone.
-proc read_libraries {} {
-  foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_*_{R,L,SL}VT_SS_nldm_2*.lib*]] {
-    read_liberty $lib
+# Placement is timed at the slow corner alone. From the clock tree on, setup
+# and hold are repaired at the slow and fast corners together, and the views
+# are written one corner a session. The macro ships a typical view alone,
+# which serves every corner under the SDC's wider derate.
+set corner_codes {slow SS typical TT fast FF}
+
+proc partition_view {master file} {
+  file join $::build_root $master views $file
+}
+
+proc read_libraries {{corners slow}} {
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach master $::macro_masters {
-    read_liberty $::platform/lib/NLDM/$master.lib
-  }
-  foreach master $::partition_masters {
-    read_liberty [file join $::build_root $master $master.lib]
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    set code [dict get $::corner_codes $corner]
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      foreach lib [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_{R,L,SL}VT_${code}_nldm_$date.lib*]] {
+        read_liberty {*}$options $lib
+      }
+    }
+    foreach master $::macro_masters {
+      read_liberty {*}$options $::platform/lib/NLDM/$master.lib
+    }
+    foreach master $::partition_masters {
+      read_liberty {*}$options [partition_view $master ${master}_$corner.lib]
+    }
   }
 }
 
@@ -44,7 +66,7 @@ proc read_physical {} {
     read_lef $::platform/lef/$master.lef
   }
   foreach master $::partition_masters {
-    read_lef [file join $::build_root $master $master.lef]
+    read_lef [partition_view $master $master.lef]
   }
 }
 
@@ -65,6 +87,9 @@ proc read_constraints {stage} {
     fail "constraints name objects that do not exist:\n[join $unmatched \n]"
   }
   source $::platform/setRC.tcl
+  # The platform prices clock wires at 51 ohm/um, but the tree is routed on
+  # M5 at 19, so the stock figure would buy a tree far stronger than needed.
+  set_wire_rc -clock -layer M5
 }
 
 # check_setup counts an endpoint that only a set_max_delay bounds (a reset or
@@ -100,7 +125,60 @@ proc check_constraints {stage} {
 # the netlist, as in the platform's own flow.
 proc set_cell_rules {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  if {[llength $::hold_cells] > 0} {
+    unset_dont_use $::hold_cells
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# TEST PINS DURING REPAIR
+# The SDC holds scan_en and test_mode constant, and repair leaves a constant
+# net alone. The case is lifted while repairing, so that both nets get their
+# buffer trees and the shift paths along the chains get hold repair.
+proc free_test_pins {} {
+  foreach port {scan_en test_mode} {
+    unset_case_analysis [get_ports $port]
+    set_max_fanout 24 [get_ports $port]
+  }
+}
+
+# BARE INPUTS
+# Timing repair can remove the buffer behind an input that only a path delay
+# bounds, such as an asynchronous reset, so each stage buffers again any
+# input port that meets logic directly.
+proc buffer_bare_inputs {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in {scan_en test_mode} || [is_clock_port [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set cell [lindex [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]] 0]
+      if {$cell eq "" || ![get_property $cell is_buffer]} {
+        insert_buffer -buffer_cell $::input_buffer -net [get_nets [$net getName]] \
+          -buffer_name input_buffer -net_name input_buffer
+        break
+      }
+    }
+  }
+}
+
+proc is_clock_port {name} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $name} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc hold_test_pins {} {
+  foreach port {scan_en test_mode} {
+    set_case_analysis 0 [get_ports $port]
+  }
 }
 
 # SUPPLIES
@@ -209,15 +287,46 @@ proc check_macros {} {
 }
 
 # CHECKPOINTS
-proc load_checkpoint {name stage} {
-  read_libraries
+proc load_checkpoint {name stage {corners slow}} {
+  read_libraries $corners
   read_db [file join $::build_dir $name.odb]
   read_constraints $stage
+}
+
+# EXTRACTION
+# The timer takes extracted wires through a SPEF file.
+proc extract_for_timing {name} {
+  set spef [file join $::build_dir $name.spef]
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Behind a built tree the SDC counts the port budgets from the registers'
+# mean clock arrival, so the wires are priced before the SDC is read.
+proc load_clocked_checkpoint {name stage parasitics} {
+  set ::clock_tree_built 1
+  read_libraries {slow fast}
+  read_db [file join $::build_dir $name.odb]
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics $parasitics
+  read_constraints $stage
+  set_propagated_clock [all_clocks]
 }
 
 proc save_checkpoint {name} {
   write_db  [file join $::build_dir $name.odb]
   write_def [file join $::build_dir $name.def]
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }
 
 # CLOCK TRACE
@@ -295,3 +404,52 @@ proc report_stage {stage} {
   }
   puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
 }
+
+# CORNER REPORTS
+# Setup and hold at each corner, skew and the electrical limits. Hold buffers
+# are the cells that hold repair names hold*.
+proc report_corners {stage} {
+  set report [file join $::build_dir ${stage}_timing.rpt]
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+  report_clock_skew -digits 1 >> $report
+  report_clock_latency -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  foreach corner {slow fast} {
+    foreach {side label} {max setup min hold} {
+      puts "$corner $label"
+      report_checks -scenes $corner -path_delay $side -format end -group_path_count 1 -digits 1
+    }
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  report_clock_skew -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout
+  report_design_area
+
+  set cells 0
+  set slvt 0
+  set hold_cells 0
+  set hold_area 0
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {[$master getWidth] * [$master getHeight]}]
+    incr cells
+    set area [expr {$area + $cell_area}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match hold* [$inst getName]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+  puts [format "cells %d, SLVT %d (%.1f%%), hold buffers %d (%.2f%% of cell area)" $cells $slvt \
+    [expr {100.0 * $slvt / max($cells, 1)}] $hold_cells [expr {100.0 * $hold_area / max($area, 1)}]]
+}
+

@@ -58,6 +58,17 @@ if {[info exists macro_master]} {
   if {$x > $core_margin + [lindex $core_size 0]} {
     fail "macro row ends at x $x, past the core"
   }
+
+  # The band between the macro row and the north die edge holds too few
+  # tracks for the link wires that cross the row, so it is closed to signal
+  # routing. Estimates, repair and the router then all take those wires below
+  # the row. It starts a track clear of the supply rail on the row's edge.
+  set tech [[ord::get_db] getTech]
+  set row_top [expr {round(($y + $height + $m4_pitch) * $dbu)}]
+  set die [$block getDieArea]
+  foreach layer $crossing_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] $row_top [$die xMax] [$die yMax]
+  }
 }
 
 # PARTITIONS

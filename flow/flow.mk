@@ -6,6 +6,7 @@ LEVEL       ?= order_slice
 # OpenROAD's commands, so openroad itself serves where it is not set.
 PNR          ?= openroad -threads 8 -exit
 VIEWER       ?= openroad -exit
+STREAMER     ?= klayout -zz
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_ROOT   ?= build
 
@@ -15,10 +16,14 @@ $(foreach level,$(FLOW_LEVELS),\
   $(eval NETLIST_$(level) ?= $(BUILD_ROOT)/$(level)/synth/$(level).v)\
   $(eval SDC_$(level) ?= $(BUILD_ROOT)/$(level)/synth/$(level)_func.sdc))
 
-# The top reads the partitions as abstracts written from their placed databases.
+# The top reads each partition as the abstract and the timing views written
+# from its routed database, and streams the partition's own GDS.
+VIEW_CORNERS := slow typical fast
 PARTITIONS_quad_xbar := xbar order_slice
 PARTITION_VIEWS_quad_xbar := $(foreach part,$(PARTITIONS_quad_xbar),\
-  $(BUILD_ROOT)/$(part)/$(part).lef $(BUILD_ROOT)/$(part)/$(part).lib)
+  $(BUILD_ROOT)/$(part)/views/$(part).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(part)/views/$(part)_$(corner).lib))
+PARTITION_GDS_quad_xbar := $(foreach part,$(PARTITIONS_quad_xbar),$(BUILD_ROOT)/$(part)/final.gds)
 
 # FLOW_SETTINGS can name another settings file for every stage.
 flow_env = LEVEL=$(1) BUILD_ROOT=$(BUILD_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -31,16 +36,32 @@ FORCE:
 # $(1) level, $(2) stage, $(3) script, $(4) input files, $(5) product.
 # A stage runs again when the content of its inputs changes, as its .inputs
 # file of checksums records, not when their dates alone change.
-define flow_stage
+define flow_stamp
 $(BUILD_ROOT)/$(1)/$(2).inputs: FORCE $(4)
-	@mkdir -p $(BUILD_ROOT)/$(1)
+	@mkdir -p $$(@D)
 	@md5sum $(4) $(FLOW_COMMON) flow/settings/$(1).tcl $(FLOW_SETTINGS) flow/$(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define flow_stage
+$(call flow_stamp,$(1),$(2),$(3),$(4))
 
 $(BUILD_ROOT)/$(1)/$(or $(5),$(2).odb): $(BUILD_ROOT)/$(1)/$(2).inputs
 	@echo "$(1): $(2)"
 	@$(flow_env) $(PNR) flow/$(3) > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
+endef
+
+# Each timing view is written in a session with its corner alone, and the
+# abstract with the slow one.
+define flow_view
+$(call flow_stamp,$(1),views/$(2),views.tcl,$(BUILD_ROOT)/$(1)/final.odb $(SDC_$(1)) \
+  $(if $(PARTITIONS_$(1)),$(PARTITION_VIEWS_$(1))))
+
+$(BUILD_ROOT)/$(1)/views/$(1)_$(2).lib: $(BUILD_ROOT)/$(1)/views/$(2).inputs
+	@echo "$(1): $(2) view"
+	@$(flow_env) VIEW_CORNER=$(2) $(PNR) flow/views.tcl > $(BUILD_ROOT)/$(1)/views/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/views/$(2).log; exit 1; }
 endef
 
 define flow_level
@@ -56,30 +77,63 @@ $(call flow_stage,$(1),5_scan_stitch,scan_stitch.tcl,\
   $(BUILD_ROOT)/$(1)/4_global_place.odb $(SDC_$(1)))
 $(call flow_stage,$(1),6_detail_place,detail_place.tcl,\
   $(BUILD_ROOT)/$(1)/5_scan_stitch.odb $(SDC_$(1)))
-$(call flow_stage,$(1),7_abstract,abstract.tcl,\
-  $(BUILD_ROOT)/$(1)/6_detail_place.odb $(SDC_$(1)),$(1).lef)
+$(call flow_stage,$(1),7_cts,cts.tcl,\
+  $(BUILD_ROOT)/$(1)/6_detail_place.odb $(SDC_$(1)))
+$(call flow_stage,$(1),8_global_route,global_route.tcl,\
+  $(BUILD_ROOT)/$(1)/7_cts.odb $(SDC_$(1)))
+$(call flow_stage,$(1),9_detail_route,detail_route.tcl,\
+  $(BUILD_ROOT)/$(1)/8_global_route.odb $(SDC_$(1)))
+$(call flow_stage,$(1),10_finish,finish.tcl,\
+  $(BUILD_ROOT)/$(1)/9_detail_route.odb $(SDC_$(1)),final.odb)
 
-$(BUILD_ROOT)/$(1)/$(1).lib: $(BUILD_ROOT)/$(1)/$(1).lef
+$(BUILD_ROOT)/$(1)/final.def: $(BUILD_ROOT)/$(1)/final.odb
 
-$(BUILD_ROOT)/$(1)/$(1).png: $(BUILD_ROOT)/$(1)/6_detail_place.odb flow/picture.tcl
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call flow_view,$(1),$(corner))))
+$(BUILD_ROOT)/$(1)/views/$(1).lef: $(BUILD_ROOT)/$(1)/views/$(1)_slow.lib
+
+# The GDS stream is checked by its inputs' content like the stages.
+$(call flow_stamp,$(1),gds,gds.py,$(BUILD_ROOT)/$(1)/final.def $(PARTITION_GDS_$(1)) \
+  $(if $(PARTITIONS_$(1)),$(PARTITION_VIEWS_$(1))))
+
+$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/gds.inputs
+	@echo "$(1): gds"
+	@$(STREAMER) -r flow/gds.py -rd level=$(1) -rd build_root=$(BUILD_ROOT) -rd platform=$(PLATFORM_DIR) \
+	  -rd partitions="$(PARTITIONS_$(1))" > $(BUILD_ROOT)/$(1)/gds.log 2>&1 \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/gds.log; exit 1; }
+
+$(BUILD_ROOT)/$(1)/$(1).png: $(BUILD_ROOT)/$(1)/$(PICTURE_STAGE).odb flow/picture.tcl
 	@echo "$(1): picture"
-	@QT_QPA_PLATFORM=offscreen $(flow_env) PICTURE_DEF=$(BUILD_ROOT)/$(1)/6_detail_place.def \
+	@QT_QPA_PLATFORM=offscreen $(flow_env) PICTURE_DEF=$(BUILD_ROOT)/$(1)/$(PICTURE_STAGE).def \
 	  $(VIEWER) flow/picture.tcl > $(BUILD_ROOT)/$(1)/picture.log 2>&1 \
 	  || { tail -n 30 $(BUILD_ROOT)/$(1)/picture.log; exit 1; }
 endef
 
+# PICTURE_STAGE names the checkpoint drawn by make picture.
+PICTURE_STAGE ?= final
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # TARGETS FOR LEVEL
-.PHONY: floorplan pdn scan_swap global_place scan_stitch place abstract picture check_floorplan
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish
+.PHONY: views gds picture layout check_floorplan
 floorplan:    $(BUILD_ROOT)/$(LEVEL)/1_floorplan.odb
 pdn:          $(BUILD_ROOT)/$(LEVEL)/2_pdn.odb
 scan_swap:    $(BUILD_ROOT)/$(LEVEL)/3_scan_swap.odb
 global_place: $(BUILD_ROOT)/$(LEVEL)/4_global_place.odb
 scan_stitch:  $(BUILD_ROOT)/$(LEVEL)/5_scan_stitch.odb
 place:        $(BUILD_ROOT)/$(LEVEL)/6_detail_place.odb
-abstract:     $(BUILD_ROOT)/$(LEVEL)/$(LEVEL).lef
+cts:          $(BUILD_ROOT)/$(LEVEL)/7_cts.odb
+global_route: $(BUILD_ROOT)/$(LEVEL)/8_global_route.odb
+route:        $(BUILD_ROOT)/$(LEVEL)/9_detail_route.odb
+finish:       $(BUILD_ROOT)/$(LEVEL)/final.odb
+views:        $(BUILD_ROOT)/$(LEVEL)/views/$(LEVEL).lef \
+              $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(LEVEL)/views/$(LEVEL)_$(corner).lib)
+gds:          $(BUILD_ROOT)/$(LEVEL)/final.gds
 picture:      $(BUILD_ROOT)/$(LEVEL)/$(LEVEL).png
+
+# Every level to GDS with its views, partitions first.
+layout: $(foreach level,$(FLOW_LEVELS),$(BUILD_ROOT)/$(level)/final.gds $(BUILD_ROOT)/$(level)/views/$(level).lef \
+          $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(level)/views/$(level)_$(corner).lib))
 
 # CHECK_INPUT and CHECK_SETTINGS can name a database, DEF or settings file to
 # hold to the targets in place of the level's own.

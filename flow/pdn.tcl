@@ -10,14 +10,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows and the straps feed them. The straps on
-# the supply layer are the level's supply pins.
+# the supply layer are the level's supply pins. They reach the die edge only
+# on a layer that carries no signal pins there, since a strap that runs to the
+# edge cuts across the pins beside it.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 set lower M2
 dict for {layer strap} $straps {
-  set extend [expr {$layer eq $supply_layer ? "-extend_to_boundary" : "-extend_to_core_ring"}]
+  set to_edge [expr {$layer eq $supply_layer && $layer ni [list $horizontal_pin_layer $vertical_pin_layer]}]
+  set extend [expr {$to_edge ? "-extend_to_boundary" : "-extend_to_core_ring"}]
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
     -offset [dict get $strap offset] $extend

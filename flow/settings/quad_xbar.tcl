@@ -61,3 +61,45 @@ set pass_stages {
   {u_pass_through.stage2_data_q} south
 }
 set pass_rows 6
+set pass_repeater BUFx4_ASAP7_75t_R   ;# about 80 ps of slew over one slice of M7
+set pass_inverter INVx4_ASAP7_75t_R
+
+# PORT BUFFERS
+# Every input register here sits beside its port, and its hold against the
+# derates of a long tree needs delay that the kit's hold cell gives as the
+# port buffer itself.
+set input_buffer  HB4xp67_ASAP7_75t_R
+set output_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# SLVT buffers keep the insertion delay short, since the 5% derates on it
+# come back as hold buffers at every port. A leaf cluster wider than about
+# 10 um could straddle a macro and have its wire go the long way round.
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer      BUFx24_ASAP7_75t_SL
+set clock_max_skew         40
+set clock_cluster_diameter 10
+
+# REPAIR
+# Slew is repaired toward 80 ps for the second stepping's figures. The port
+# registers here are balanced against the partitions' own registers, so the
+# 5% derates on that long tree cost hold delay at every input. Hold gets no
+# margin beyond the limit, and the kit's hold cells give the delay in less
+# area than buffers.
+set slew_margin  33
+set setup_margin 0
+set hold_margin  0
+set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set routing_adjustment 0.25
+set drive_ladders {
+  BUF {x2 x3 x4 x4f x6f x8 x10 x12f x16f x24}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+}
+set slew_buffer        BUFx4_ASAP7_75t_R
+set post_route_slew    110   ;# ps, below the 120 of the SDC
+set post_route_rounds  4
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

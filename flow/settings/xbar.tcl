@@ -43,3 +43,36 @@ set scan_exclude {*.stage1_q* *.stage2_q*}
 
 # PLACEMENT
 set place_density 0.6
+
+# PORT BUFFERS
+set input_buffer  BUFx2_ASAP7_75t_R
+set output_buffer BUFx4_ASAP7_75t_R   ;# drives a link into a slice pin
+
+# CLOCK TREE
+# SLVT buffers keep the insertion delay short, since the 5% derates on it
+# come back as hold buffers at every port. A leaf cluster wider than about
+# 10 um could straddle a macro and have its wire go the long way round.
+set clock_buffers          {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer      BUFx24_ASAP7_75t_SL
+set clock_max_skew         40
+set clock_cluster_diameter 10
+
+# REPAIR
+# Slew is repaired toward 80 ps and hold to 5 ps beyond the limits, where
+# that is cheap, for the second stepping's figures.
+set slew_margin  33
+set setup_margin 0
+set hold_margin  5
+
+# ROUTING
+set routing_adjustment 0.25
+set drive_ladders {
+  BUF {x2 x3 x4 x4f x6f x8 x10 x12f x16f x24}
+  INV {x1 x2 x3 x4 x5 x6 x8 x11 x13}
+}
+set slew_buffer        BUFx4_ASAP7_75t_R
+set post_route_slew    110   ;# ps, below the 120 of the SDC
+set post_route_rounds  4
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
