@@ -36,19 +36,13 @@ lib = { slow = "build/xbar/views/xbar_slow.lib", typical = "build/xbar/views/xba
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets from outside, released through two-flop synchronizers"
+reason = "asynchronous resets from outside, released through two-flop synchronizers; rst_n also reaches the APB side through its own two-flop synchronizer, so that core-register accesses end with an error"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester controls both resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_apb_regs.u_core_reset_sync.*"]
-reason = "core reset seen by the APB side, to end core-register accesses with an error"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,6 +63,12 @@ reason = "held stable from before the request rises until the acknowledge is see
 scheme = "qualified"
 from = ["u_apb_regs.read_holding_q"]
 reason = "loaded before the acknowledge rises and held until the request falls"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB byte address; every register is a 32-bit word, so the two low bits select nothing"
 
 # SCAN
 [[inserted]]
