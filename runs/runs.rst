@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each run names the commit whose files it built. Timing is setup slack at the
-slow corner with ideal clocks, 5% derates and 28 ps setup uncertainty, as the
-placement stages report it; nothing here has a clock tree, routing or
-extracted parasitics yet, so hold, overflow and DRC columns are empty.
+Each run names the commit whose files it built. Up to r03, timing is setup
+slack at the slow corner with ideal clocks as the placement stages report it,
+with no hold, overflow or DRC figures. From r04, slack is the sign-off's, on
+extracted parasitics at the worst corner, and DRC is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,43 @@ extracted parasitics yet, so hold, overflow and DRC columns are empty.
      - 11,097
      - top cells only
 
+   * - r04
+     - f62547b
+     - order_slice
+     - sign-off (PASS)
+     - +16.4
+     - 0
+     - +9.7
+     - none
+     - 0
+     - 18,795
+     - 2,737.6
+   * - r04
+     - f62547b
+     - xbar
+     - sign-off (PASS)
+     - +97.2
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 25,980
+     - 4,382.2
+   * - r04
+     - f62547b
+     - quad_xbar
+     - sign-off (FAIL: crossings, ir)
+     - +107.5
+     - 0
+     - +14.1
+     - none
+     - 0
+     - 12,910
+     - top cells only
+
 r02 is a testbench and mutant run and has no layout figures. Records:
 
 - r01_synthesis.rst: first synthesis of every level and the choice of HEAD_DEPTH
 - r02_bench_mutants.rst: the testbench and mutants on the first RTL
 - r03_placement.rst: every level through detailed placement
+- r04_signoff.rst: every level routed and signed off whole

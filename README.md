@@ -10,31 +10,33 @@ registers and the reset synchronizers. The specification is doc/plan.rst, the
 ports and registers are in doc/interface.rst, and doc/integration.rst has the
 notes for chip integration.
 
-![quad_xbar after detailed placement (run r03): xbar strip west, four slices east, top flops in the channels](runs/pictures/r03_quad_xbar_placed.png)
+![quad_xbar routed (run r04): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels](runs/pictures/r04_quad_xbar_routed.png)
 
 ## Targets and results
 
-Figures come from commit b03dd46 and the runs named; runs/runs.rst has the table
-of runs and a record of each.
+Figures come from commit f62547b (layout and sign-off, run r04) and the
+earlier runs named; runs/runs.rst has the table of runs and a record of each.
+`order_slice` and `xbar` are signed off (SIGNOFF PASS); `quad_xbar` is not.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | 0.943 ns | placement WNS +75.5 ps (slice), +136.1 ps (xbar), +138.8 ps (top), ideal clocks | r03 |
-| Hold at FF, 5 ps uncertainty | slack >= 0 | not run | |
+| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +16.4 ps (slice), +97.2 ps (xbar), +107.5 ps (top, timed with the partitions' views) | r04 |
+| Hold at FF, 5 ps uncertainty | slack >= 0 | +9.7 ps, +8.1 ps, +14.1 ps | r04 |
 | Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 (10,000 quads in 10,000 cycles per slice) | r02 |
 | Port-to-queue write | at most 7 cycles | 6 cycles (RTL, held by assertions) | r02 |
 | Credit return | at most 4 cycles | 3 edges (RTL) | r02 |
-| Select and pop | one cycle | one cycle, worst placed path of the slice, +75.5 ps | r03 |
-| Cells placed, all levels | about 108,000 | 94,179 (4 x 15,518 + 21,010 + 11,097, taps excluded) | r03 |
+| Select and pop | one cycle | one cycle; the slice's worst path, met | r03, r04 |
+| Cells placed, all levels | about 108,000 | 114,070 after routing (4 x 18,795 + 25,980 + 12,910, taps and fill excluded) | r04 |
 | Outline | 1.25:1, long side north-south | 217.728 x 272.160 um (1.25:1) | r03 |
-| Utilization | slice 52%, crossbar 50% | 49.9%, 47.7% at detailed placement, before clock tree and repair | r03 |
-| Top channels | at most 12 um | 12 um at most by construction (floorplan check passes) | r03 |
-| SLVT share | at most 35% of cells | 0.1%, 0.0%, 4.3% | r03 |
-| Data max transition | 120 ps | not measured | |
-| Hold buffers | under 8% of cell area | not run | |
-| Static IR drop | 3% per rail (2% partition, 1% top) | not run | |
-| Layers | partitions M1-M5, top M1-M7 | set in the flow; routing not run | |
-| Equivalence, netlist to RTL | proved | synthesized netlists of all three levels and the placed slice netlist: equivalent | r01, r03 |
+| Utilization | slice 52%, crossbar 50% | 53%, 53% after routing | r04 |
+| Top channels | at most 12 um | widest 10.80 um | r04 |
+| SLVT share | at most 35% of cells | 4.6%, 4.3%, 3.3% | r04 |
+| Hold buffers | under 8% of cell area | 3.79%, 2.40%, 21.39% (top: open) | r04 |
+| Data max transition | 120 ps | met at every level (sign-off electrical) | r04 |
+| Static IR drop | 2% in a partition, 1% on the top grid | partitions pass; top 2.11% VDD, 1.77% VSS (open) | r04 |
+| Layers | partitions M1-M5, top M1-M7 | routed so; sign-off routing passes at every level | r04 |
+| DRC, LVS | clean | router DRC 0; sign-off drc and lvs pass on both partitions | r04 |
+| Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | r04 |
 
 ## Status
 
@@ -45,26 +47,32 @@ Closed:
   architectural limits.
 - The self-checking top-level testbench with the reference model: all twelve
   runs pass at every level; the workload gives 1.0000. Mutants pass at every
-  level (slice 29, crossbar 26, top 28 of 30 caught; r02).
-- Constraints by mode (func, shift) for every level, in ps, with the port budgets
-  counted from the mean clock arrival.
-- Synthesis, floorplan, power grid, scan flop swap, global placement, scan
-  stitching by location and detailed placement of every level, with partition
-  abstracts feeding the top; every level meets the placement timing target.
-- `signoff run --early` passes (PARTIAL) on every level.
+  level (slice 29, crossbar 26, top 28 of 30 caught; r02). Coverage reaches
+  the 90% line and branch bars at every level.
 - The Murphi models of the messages and of the slice pipeline (`make model`,
   about 11 minutes, outside CI): credits, data, order and drain hold at their
   sizes; their counterexamples are replayed by the testbench from tests/cases.
-- Coverage: the twelve runs reach the 90% line and branch bars at every level.
+- Constraints by mode (func, shift) for every level, in ps, with the port budgets
+  counted from the mean clock arrival.
+- The layout flow from synthesis to GDS and partition views at every level
+  (`make layout`, about 9 minutes), with scan stitched by location, the macro
+  clock pins clocked ahead of their launching registers, and the top
+  assembled from the partitions' views.
+- Sign-off of `order_slice` and `xbar`: SIGNOFF PASS (r04).
+- The project's own scan shift and four-state reset simulations pass at every
+  level, the top's through the partitions' chains.
 
-Open:
+Open (each stands in signoff/pending with its figure):
 
-- Clock trees, routing, GDS, the partitions' Liberty views by corner and the
-  whole sign-off of every level; nothing is signed off.
-- Hold, slew, IR drop, hold-buffer share and shift-mode timing are unmeasured.
-- The second stepping's figures (hold uncertainty 10 ps, transition 80 ps) and
-  the ECO.
-- Coverage in CI, which joins at RTL freeze.
+- `quad_xbar` crossings: presetn reaches APB-side registers through the test
+  bypass mux and the reset synchronizer's asynchronous assert.
+- `quad_xbar` static drop: 2.11% on VDD against the top grid's 1%.
+- The top's hold-buffer share: 21.39% against 8%, from hold repair on every
+  input port.
+- Flat timing across the levels has not been run.
+- The R5 run (the routed base timed with the second stepping's figures),
+  `make signoff`, RTL freeze, the ECO and the hand-off views of both
+  steppings.
 
 ## Building and testing
 
@@ -77,11 +85,13 @@ pictures, Verilator, KLayout) come from the machine.
 |---|---|
 | `make test` | the checks of every landing: testbench, design rules and mutants of every level; synthesis; the slice through placement; equivalence of its netlist; the floorplan check; early sign-off of every level |
 | `make synth` | synthesis of every level into build/LEVEL/synth/ |
-| `make place LEVEL=quad_xbar` | every level through detailed placement (partitions first) |
+| `make layout` | every level from synthesis to GDS and partition views (partitions first) |
+| `make place LEVEL=quad_xbar` | every level through detailed placement |
 | `make check_floorplan LEVEL=order_slice` | the floorplan and scan targets on a placed level |
 | `make equivalence-placed LEVEL=order_slice` | equivalence of the placed, stitched netlist with the RTL |
 | `make bench TEST=workload` | one testbench run in the simulator |
 | `make model` | the protocol models (outside CI) |
+| `make check-scan check-xstate check-shares check-flat-timing` | the project's own checks of the final databases |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
 `build/` holds every built file and is not committed.
