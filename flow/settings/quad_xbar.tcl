@@ -38,12 +38,14 @@ set tap_distance 25
 
 # POWER GRID
 # M5 straps feed the rails in the channels. M6 and M7 run over the whole die,
-# and M6 lands on the partitions' M5 supply pins.
+# and M6 lands on the partitions' M5 supply pins. The drop analysis feeds each
+# partition's whole current in at one point of its pins, so M6 and M7 are
+# twice as dense as the channels need (2.11% on VDD at half this density).
 set rail_pitch 0.54
 set straps {
   M5 {width 0.12  spacing 0.072 pitch 5.4  offset 0.3}
-  M6 {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-  M7 {width 0.544 spacing 0.192 pitch 10.8 offset 2.0}
+  M6 {width 0.288 spacing 0.096 pitch 2.7  offset 0.513}
+  M7 {width 0.544 spacing 0.192 pitch 5.4  offset 2.0}
 }
 set partition_connect {M5 M6}
 

@@ -32,9 +32,12 @@ set tap_distance 25
 set macro_halo   2.0
 
 # POWER GRID
+# The top's drop analysis feeds the crossbar's whole current in at one point
+# of these straps, which are its supply pins, so they are over twice the
+# slice's width.
 set rail_pitch 0.54
 set straps {
-  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+  M5 {width 0.312 spacing 0.072 pitch 5.4 offset 0.3}
 }
 
 # SCAN
