@@ -13,6 +13,7 @@ package quad_pkg;
   localparam int SKID_DEPTH   = 8;
   localparam int LINK_CREDITS = 128;
   localparam int PT_BITS      = 576;
+  localparam int SPAN_LIMIT   = 2044;          // skid pop at most this far past the oldest bound
 
   // SCAN CHAINS
   localparam int SLICE_SCAN_CHAINS = 4;

@@ -20,13 +20,17 @@ module issue_select
 
   input  logic                                           room,
   output logic [NUM_SOURCES-1:0]                         issue,
-  output logic [NUM_SOURCES-1:0]                         pop
+  output logic [NUM_SOURCES-1:0]                         pop,
+  output logic [SEQ_BITS-1:0]                            oldest
 );
 
   logic [NUM_SOURCES-1:0][SEQ_BITS-1:SOURCE_BITS] bound_q;   // seq[1:0] of a bound is its source
   logic [NUM_SOURCES-1:0][SEQ_BITS-1:0]           bound;
+  logic [NUM_SOURCES-1:0]                         oldest_source;
   logic [NUM_SOURCES-1:0]                         eligible;
   logic [NUM_SOURCES-1:0]                         pop_q;
+  logic [SEQ_BITS-1:0]                            oldest_bound;
+  logic [SEQ_BITS-1:0]                            oldest_q;
 
   function automatic logic older(input logic [SEQ_BITS-1:0] a, input logic [SEQ_BITS-1:0] b);
     logic [SEQ_BITS-1:0] difference;
@@ -40,21 +44,22 @@ module issue_select
 
   // ELIGIBILITY
   // Bounds of two sources differ in seq[1:0] and span less than half the sequence space, so one
-  // comparison per pair decides which of the two may not issue.
+  // comparison per pair decides which of the two is older, and exactly one bound is the oldest.
   always_comb begin
-    eligible = head_valid;
+    oldest_source = '1;
     for (int s = 0; s < NUM_SOURCES; s++) begin
       for (int u = s + 1; u < NUM_SOURCES; u++) begin
         if (older(bound[s], bound[u])) begin
-          eligible[u] = 1'b0;
+          oldest_source[u] = 1'b0;
         end else begin
-          eligible[s] = 1'b0;
+          oldest_source[s] = 1'b0;
         end
       end
     end
   end
 
-  assign issue = eligible & {NUM_SOURCES{room}};
+  assign eligible = head_valid & oldest_source;
+  assign issue    = eligible & {NUM_SOURCES{room}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,6 +70,28 @@ module issue_select
   end
 
   assign pop = pop_q;
+
+  // OLDEST BOUND
+  // The crossbar holds its skid heads against this status, so it is taken from the bound
+  // registers themselves, and a cycle of delay only makes it older.
+  always_comb begin
+    oldest_bound = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      if (oldest_source[s]) begin
+        oldest_bound = oldest_bound | bound[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_q <= '0;
+    end else begin
+      oldest_q <= oldest_bound;
+    end
+  end
+
+  assign oldest = oldest_q;
 
   // BOUNDS
   // The bound also serves as the floor: while the head file is empty it holds the last issued seq,
@@ -130,6 +157,7 @@ module issue_select
   always_ff @(posedge clk) begin
     if (rst_n) begin
       single_issue: assert ($onehot0(eligible));
+      single_oldest: assert ($onehot(oldest_source));
     end
   end
 

@@ -36,7 +36,8 @@ module order_slice
   input  logic                         out_ready,
 
   output logic                         stat_idle,
-  output logic [31:0]                  stat_issued
+  output logic [31:0]                  stat_issued,
+  output logic [SEQ_BITS-1:0]          stat_oldest
 );
 
   logic rst_n_port_q;
@@ -74,6 +75,8 @@ module order_slice
   logic                                           room;
   logic                                           output_empty;
   logic                                           idle_q;
+  logic [SEQ_BITS-1:0]                            oldest;
+  logic [SEQ_BITS-1:0]                            oldest_q;
 
   // RESET AND TEST
   // The second flop drives the reset tree so that the port flop has a single load.
@@ -168,7 +171,8 @@ module order_slice
     .occupancy_one   (occupancy_one),
     .room            (room),
     .issue           (issue),
-    .pop             (pop)
+    .pop             (pop),
+    .oldest          (oldest)
   );
 
   // OUTPUT
@@ -195,5 +199,25 @@ module order_slice
   end
 
   assign stat_idle = idle_q;
+
+  // OLDEST BOUND TO THE CROSSBAR
+  // The port flop comes after the one in issue_select, which gives the compare and the run to
+  // the west pins a cycle each.
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      oldest_q <= '0;
+    end else begin
+      oldest_q <= oldest;
+    end
+  end
+
+  assign stat_oldest = oldest_q;
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n_q && $past(rst_n_q)) begin
+      oldest_forward: assert (SEQ_BITS'(oldest_q - $past(oldest_q)) < SEQ_BITS'(1 << (SEQ_BITS - 1)));
+    end
+  end
 
 endmodule

@@ -241,6 +241,12 @@ module quad_xbar
   logic [QUAD_BITS-1:0] link33_data;
   logic                 link33_credit;
 
+  // OLDEST BOUNDS OF THE SLICES
+  logic [SEQ_BITS-1:0] slice0_oldest;
+  logic [SEQ_BITS-1:0] slice1_oldest;
+  logic [SEQ_BITS-1:0] slice2_oldest;
+  logic [SEQ_BITS-1:0] slice3_oldest;
+
   // CROSSBAR
   logic        xbar_idle;
   logic [1:0]  cfg_tile_size;
@@ -333,6 +339,10 @@ module quad_xbar
     .link33_end    (link33_end),
     .link33_data   (link33_data),
     .link33_credit (link33_credit),
+    .slice0_oldest (slice0_oldest),
+    .slice1_oldest (slice1_oldest),
+    .slice2_oldest (slice2_oldest),
+    .slice3_oldest (slice3_oldest),
     .cfg_tile_size (cfg_tile_size),
     .cfg_slice_map (cfg_slice_map),
     .stat_idle     (xbar_idle)
@@ -369,7 +379,8 @@ module quad_xbar
     .out_data    (ds0_data),
     .out_ready   (ds0_ready),
     .stat_idle   (slice_idle[0]),
-    .stat_issued (slice_issued[0])
+    .stat_issued (slice_issued[0]),
+    .stat_oldest (slice0_oldest)
   );
 
   order_slice u_slice1 (
@@ -399,7 +410,8 @@ module quad_xbar
     .out_data    (ds1_data),
     .out_ready   (ds1_ready),
     .stat_idle   (slice_idle[1]),
-    .stat_issued (slice_issued[1])
+    .stat_issued (slice_issued[1]),
+    .stat_oldest (slice1_oldest)
   );
 
   order_slice u_slice2 (
@@ -429,7 +441,8 @@ module quad_xbar
     .out_data    (ds2_data),
     .out_ready   (ds2_ready),
     .stat_idle   (slice_idle[2]),
-    .stat_issued (slice_issued[2])
+    .stat_issued (slice_issued[2]),
+    .stat_oldest (slice2_oldest)
   );
 
   order_slice u_slice3 (
@@ -459,7 +472,8 @@ module quad_xbar
     .out_data    (ds3_data),
     .out_ready   (ds3_ready),
     .stat_idle   (slice_idle[3]),
-    .stat_issued (slice_issued[3])
+    .stat_issued (slice_issued[3]),
+    .stat_oldest (slice3_oldest)
   );
 
   // PASS-THROUGH BUS

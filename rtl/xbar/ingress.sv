@@ -13,6 +13,7 @@ module ingress
 
   input  logic [1:0]            tile_size,
   input  logic [31:0]           slice_map,
+  input  logic [SEQ_BITS-1:0]   oldest,           // registered oldest bound over all slices
 
   input  logic [NUM_SLICES-1:0] link_ready,       // registered credit-available flag per slice
   output logic [NUM_SLICES-1:0] send_valid,
@@ -190,10 +191,54 @@ module ingress
         head_data = head_data | entry[i].data;
   end
 
+  // SPAN HOLD
+  // A head more than SPAN_LIMIT past the oldest bound stays in the FIFO, quad or
+  // marker alike. The flag is worked out a cycle ahead for the seq that the head
+  // will have, from flops loaded like the control bits, so the pop reads one flop.
+  logic [SEQ_BITS-1:0] head_seq_q;
+  logic [SEQ_BITS-1:0] write_seq;
+  logic [SEQ_BITS-1:0] following_seq;
+  logic [SEQ_BITS-1:0] stay_seq;
+  logic [SEQ_BITS-1:0] advance_seq;
+  logic                span_hold_q;
+
+  function automatic logic beyond_span(input logic [SEQ_BITS-1:0] seq,
+                                       input logic [SEQ_BITS-1:0] base);
+    logic [SEQ_BITS-1:0] distance;
+    distance = seq - base;
+    return distance > SEQ_BITS'(SPAN_LIMIT);
+  endfunction
+
+  assign write_seq = ingress_data_q[SEQ_MSB:SEQ_LSB];
+
+  always_comb begin
+    following_seq = '0;
+    for (int i = 0; i < SKID_DEPTH; i++)
+      if (next_select[i])
+        following_seq = following_seq | entry[i].data[SEQ_MSB:SEQ_LSB];
+  end
+
+  assign stay_seq    = head_present_q ? head_seq_q : write_seq;
+  assign advance_seq = more_than_one ? following_seq : write_seq;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_seq_q  <= '0;
+      span_hold_q <= 1'b0;
+    end else if (pop) begin
+      head_seq_q  <= advance_seq;
+      span_hold_q <= beyond_span(advance_seq, oldest);
+    end else begin
+      head_seq_q  <= stay_seq;
+      span_hold_q <= beyond_span(stay_seq, oldest);
+    end
+  end
+
   // POP TO THE LINKS
   // A quad needs the credit of its own link only, and marker-only beats go
   // out on every link with no credit.
-  assign pop = head_present_q && (!head_control_q.valid || link_ready[head_control_q.dest]);
+  assign pop = head_present_q && !span_hold_q
+               && (!head_control_q.valid || link_ready[head_control_q.dest]);
 
   always_comb begin
     send_valid = '0;
@@ -246,6 +291,8 @@ module ingress
       assert (!(write && count_q == (SKID_ADDR+1)'(SKID_DEPTH)));
       assert (count_q <= (SKID_ADDR+1)'(SKID_DEPTH));
       assert (head_present_q == (count_q != '0));
+      head_seq_kept: assert (!head_present_q || head_seq_q == head_data[SEQ_MSB:SEQ_LSB]);
+      span_kept: assert (!pop || !beyond_span(head_data[SEQ_MSB:SEQ_LSB], oldest));
     end
   end
 

@@ -111,6 +111,11 @@ module xbar
   output logic [QUAD_BITS-1:0]        link33_data,
   input  logic                        link33_credit,
 
+  input  logic [SEQ_BITS-1:0]         slice0_oldest,
+  input  logic [SEQ_BITS-1:0]         slice1_oldest,
+  input  logic [SEQ_BITS-1:0]         slice2_oldest,
+  input  logic [SEQ_BITS-1:0]         slice3_oldest,
+
   input  logic [1:0]                  cfg_tile_size,
   input  logic [31:0]                 cfg_slice_map,
   output logic                        stat_idle
@@ -136,6 +141,42 @@ module xbar
   always_ff @(posedge clk) begin
     tile_size_q <= cfg_tile_size;
     slice_map_q <= cfg_slice_map;
+  end
+
+  // OLDEST BOUND
+  // Each slice reports the oldest of its bounds, and the oldest of the four limits every skid
+  // pop. Bounds never move back, so the delay of these flops only makes the limit stricter.
+  logic [SEQ_BITS-1:0] slice_oldest_q [NUM_SLICES];
+  logic [SEQ_BITS-1:0] pair_oldest [2];
+  logic [SEQ_BITS-1:0] oldest_q;
+
+  function automatic logic [SEQ_BITS-1:0] older_of(input logic [SEQ_BITS-1:0] a,
+                                                   input logic [SEQ_BITS-1:0] b);
+    logic [SEQ_BITS-1:0] difference;
+    difference = b - a;
+    return difference[SEQ_BITS-1] ? b : a;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      slice_oldest_q <= '{default: '0};
+    end else begin
+      slice_oldest_q[0] <= slice0_oldest;
+      slice_oldest_q[1] <= slice1_oldest;
+      slice_oldest_q[2] <= slice2_oldest;
+      slice_oldest_q[3] <= slice3_oldest;
+    end
+  end
+
+  assign pair_oldest[0] = older_of(slice_oldest_q[0], slice_oldest_q[1]);
+  assign pair_oldest[1] = older_of(slice_oldest_q[2], slice_oldest_q[3]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      oldest_q <= '0;
+    end else begin
+      oldest_q <= older_of(pair_oldest[0], pair_oldest[1]);
+    end
   end
 
   // PORT ARRAYS
@@ -269,6 +310,7 @@ module xbar
       .engine_credit (raster_credit[s]),
       .tile_size     (tile_size_q),
       .slice_map     (slice_map_q),
+      .oldest        (oldest_q),
       .link_ready    (link_ready),
       .send_valid    (send_valid),
       .load_data     (load_data),
@@ -310,5 +352,12 @@ module xbar
   end
 
   assign stat_idle = stat_idle_q;
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (reset_n_q && $past(reset_n_q)) begin
+      oldest_forward: assert (SEQ_BITS'(oldest_q - $past(oldest_q)) < SEQ_BITS'(1 << (SEQ_BITS - 1)));
+    end
+  end
 
 endmodule
