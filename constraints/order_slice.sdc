@@ -35,12 +35,13 @@ set scan_delay [expr {5000 + 500}]                         ;# the top's budget p
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 
-# CLK: LINKS FROM THE CROSSBAR
+# CLK: LINKS AND OLDEST BOUND TO THE CROSSBAR
 set link_inputs [get_ports {src?_valid src?_end src?_data*}]
+set link_outputs [get_ports {src?_credit stat_oldest*}]
 set_input_delay {*}$core_edge -max $link_delay $link_inputs
 set_input_delay {*}$core_edge -min 0 $link_inputs
-set_output_delay {*}$core_edge -max $link_delay [get_ports src?_credit]
-set_output_delay {*}$core_edge -min 0 [get_ports src?_credit]
+set_output_delay {*}$core_edge -max $link_delay $link_outputs
+set_output_delay {*}$core_edge -min 0 $link_outputs
 
 # CLK: DEPTH OUTPUT
 set depth_outputs [get_ports {out_valid out_data*}]

@@ -38,10 +38,11 @@ set_input_delay {*}$core_edge -min 0 $raster_inputs
 set_output_delay {*}$core_edge -max $link_delay [get_ports re?_credit]
 set_output_delay {*}$core_edge -min 0 [get_ports re?_credit]
 
-# CLK: SLICE LINKS
+# CLK: SLICE LINKS AND OLDEST BOUNDS
+set link_inputs [get_ports {link??_credit slice?_oldest*}]
 set link_outputs [get_ports {link??_valid link??_end link??_data*}]
-set_input_delay {*}$core_edge -max $link_delay [get_ports link??_credit]
-set_input_delay {*}$core_edge -min 0 [get_ports link??_credit]
+set_input_delay {*}$core_edge -max $link_delay $link_inputs
+set_input_delay {*}$core_edge -min 0 $link_inputs
 set_output_delay {*}$core_edge -max $link_delay $link_outputs
 set_output_delay {*}$core_edge -min 0 $link_outputs
 

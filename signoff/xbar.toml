@@ -28,7 +28,7 @@ reason = "scan chains are stitched by location after global placement"
 # PORT BUDGETS
 # Partition budgets are derived from the top's in the specification, section Port budgets.
 [[timing.port]]
-name = ["re*", "link*", "cfg_*", "rst_n", "stat_idle"]
+name = ["re*", "link*", "slice*", "cfg_*", "rst_n", "stat_idle"]
 input_ns = [0.0, 0.565]
 output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
