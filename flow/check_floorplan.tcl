@@ -8,15 +8,16 @@ set targets {
     utilization 52 tolerance 4 macro_pairs 4
     chains {clk 4}
     sides {
-      src* west out_* east clk south rst_n south scan_* south test_mode south stat_* south
+      src* west stat_oldest* west out_* east clk south rst_n south scan_* south test_mode south
+      stat_* south
     }
   }
   xbar {
     utilization 50 tolerance 4 macro_pairs 0
     chains {clk 4}
     sides {
-      re* west link* east clk south rst_n south scan_* south test_mode south cfg_* south
-      stat_* south
+      re* west link* east slice* east clk south rst_n south scan_* south test_mode south
+      cfg_* south stat_* south
     }
   }
   quad_xbar {
@@ -387,15 +388,16 @@ foreach net [$block getNets] {
 }
 
 # LINK ALIGNMENT
-# In the top every link net runs straight across the channel, so the crossbar
-# pin and the slice pin of each link bit stand at the same height.
+# In the top every link net, and every bit of a slice's oldest bound, runs
+# straight across the channel, so the crossbar pin and the slice pin stand at
+# the same height.
 if {$level eq "quad_xbar"} {
   set links 0
   foreach net [$block getNets] {
     set heights {}
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock] &&
-          [regexp {^(link\d\d|src\d)_} [[$iterm getMTerm] getName]]} {
+          [regexp {^(link\d\d_|src\d_|slice\d_oldest|stat_oldest)} [[$iterm getMTerm] getName]]} {
         set box [$iterm getBBox]
         lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
       }

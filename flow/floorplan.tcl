@@ -149,6 +149,9 @@ if {$level eq "order_slice"} {
       incr index
     }
   }
+  for {set bit 0} {$bit < 12} {incr bit} {
+    place_rule_pin "stat_oldest\[$bit\]" $horizontal_pin_layer 0 [oldest_pin_y $bit]
+  }
   set index 0
   foreach suffix [depth_suffixes] {
     place_rule_pin out_$suffix $horizontal_pin_layer $die_width [depth_pin_y $index]
@@ -173,6 +176,10 @@ if {$level eq "xbar"} {
           [expr {$offset + [link_pin_y $source $index]}]
         incr index
       }
+    }
+    for {set bit 0} {$bit < 12} {incr bit} {
+      place_rule_pin "slice${slice}_oldest\[$bit\]" $horizontal_pin_layer $die_width \
+        [expr {$offset + [oldest_pin_y $bit]}]
     }
   }
 }

@@ -13,12 +13,12 @@ from gate_netlist import CheckError, PARTITIONS, copy_netlist, declare, instance
 # been applied for its minimum.
 HELD_INPUTS = {
     "order_slice": {r"src\d_(valid|end)": "0", r"out_ready": "1"},
-    "xbar": {r"re\d_(valid|end)": "0", r"link\d\d_credit": "0", r"cfg_tile_size": "0",
-             r"cfg_slice_map": "32'h934E39E4"},
+    "xbar": {r"re\d_(valid|end)": "0", r"link\d\d_credit": "0", r"slice\d_oldest": "0",
+             r"cfg_tile_size": "0", r"cfg_slice_map": "32'h934E39E4"},
     "quad_xbar": {r"re\d_(valid|end)": "0", r"ds\d_ready": "1", r"apb_psel": "0", r"apb_penable": "0"},
 }
 CONTROL_OUTPUTS = {
-    "order_slice": [r"src\d_credit", r"out_valid", r"stat_idle", r"stat_issued"],
+    "order_slice": [r"src\d_credit", r"out_valid", r"stat_idle", r"stat_issued", r"stat_oldest"],
     "xbar": [r"re\d_credit", r"link\d\d_(valid|end)", r"stat_idle"],
     "quad_xbar": [r"re\d_credit", r"ds\d_valid", r"pt_out\[575\]", r"apb_pready", r"apb_pslverr", r"apb_prdata"],
 }

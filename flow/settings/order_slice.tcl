@@ -15,13 +15,14 @@ set supply_layer   M5
 # PINS
 # Ports not placed by rule are spread by the pin placer on their side.
 set pin_sides {
-  src*       west
-  out_*      east
-  clk        south
-  rst_n      south
-  scan_*     south
-  test_mode  south
-  stat_*     south
+  src*         west
+  stat_oldest* west
+  out_*        east
+  clk          south
+  rst_n        south
+  scan_*       south
+  test_mode    south
+  stat_*       south
 }
 set horizontal_pin_layer M4
 set vertical_pin_layer   M5

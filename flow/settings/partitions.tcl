@@ -52,6 +52,14 @@ proc link_pin_y {source index} {
   return [format %.3f [expr {$::m4_offset + $track * $::m4_pitch}]]
 }
 
+# OLDEST BOUND PINS
+# stat_oldest takes the place of a fifth link block on the slice's west edge,
+# below source 3, and the crossbar puts slice<k>_oldest at the same height in
+# slice k's band.
+proc oldest_pin_y {bit} {
+  link_pin_y 4 $bit
+}
+
 # DEPTH OUTPUT PINS
 # out_* leave the slice's east edge below the macro row, and ds<k>_* leave the
 # top's east edge at the same height.

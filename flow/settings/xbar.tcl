@@ -16,6 +16,7 @@ set supply_layer   M5
 set pin_sides {
   re*        west
   link*      east
+  slice*     east
   clk        south
   rst_n      south
   scan_*     south
