@@ -2,12 +2,12 @@
 Design review
 =============
 
-The plan was worked through concrete cases before design work started, and
-it was corrected for each fault found. Each row gives the failing case, its
-severity, the fix and what covers it. The testbench runs are named by their
-plusargs, the RTL assertions by their labels, and the runs of the Murphi
-models ``model/message.m`` and ``model/slice_pipeline.m`` by their names in
-``make model`` and ``make model-variants``. A variant takes one part of the
+The plan was worked through concrete cases, and it was corrected for each
+fault found. Each row gives the failing case, its severity, the fix and what
+covers it. The testbench runs are named by their plusargs, the RTL
+assertions by their labels, and the runs of the Murphi models
+``model/message.m`` and ``model/slice_pipeline.m`` by their names in ``make
+model`` and ``make model-variants``. A variant takes one part of the
 fix away and must fail. The traces in ``tests/cases`` are written from the
 models' counterexamples at full size, and the specification (section Protocol
 models) gives the sizes and results.
@@ -43,9 +43,9 @@ models) gives the sizes and results.
        waits, every slice holds ``bound[3] = 2051``, ``older(0, 2051)`` is
        false, and quad 0 never issues.
      - high
-     - Engines keep the span at 2044 or less, with the primitive that each
-       engine has open counted even when it has sent nothing, which the
-       testbench asserts.
+     - The span is kept at 2044 or less, with the primitive that each
+       engine has open counted even when it has sent nothing. The crossbar
+       keeps it (R9).
      - ``+test=span_limit``, which stalls one depth slice until the span
        limit with a watchdog on the outputs, and replays
        ``span_limit_deadlock.txt`` (the legal case at 2044, which must
@@ -121,3 +121,19 @@ models) gives the sizes and results.
      - Sign-off power on the sustained workload and static drop at that
        power. This run comes with the clock tree and sign-off and has not
        been made.
+   * - R9
+     - Engines cannot keep the span, since their only feedback is the skid
+       credit. With ``ds0_ready`` low and slice 0 holding quad 8, the engines
+       go on with empty primitives and primitives for other slices, whose
+       markers need no link credit. After about 514 beats ``bound[1]`` in
+       slice 0 is 2057, ``older(8, 2057)`` is false, and a quad 2057 sent
+       to slice 0 issues before 8.
+     - high
+     - Each slice reports the oldest of its bounds on ``stat_oldest``, the
+       crossbar registers the oldest of the four as *G*, and each ingress
+       holds its skid head while it is more than 2044 past *G*.
+     - The assertions ``span_kept`` and ``head_seq_kept`` in ``ingress``,
+       ``oldest_forward`` in ``xbar`` and ``order_slice``, and
+       ``single_oldest`` in ``issue_select``, in the testbench runs. The
+       testbench's engines still hold at the span themselves, so no run in
+       the set stalls on the crossbar's hold.

@@ -26,11 +26,9 @@ Raster engines
 - Each engine sends only the primitives whose ``seq[1:0]`` is its own number,
   in increasing wrapped sequence, ends each one exactly once, and after a
   core reset starts again at its own number.
-- The engines together must keep the span between the oldest unissued
-  primitive and the newest ended one within the limit given in the
-  interface specification (section Raster link). The block cannot check it,
-  and a longer span can stop a slice for good. The engines therefore need to
-  know which primitives have issued, for example from the depth slices.
+- The engines need no view of which primitives have issued. When they run
+  too far ahead of a slice that waits, the block stops returning their
+  credits (interface specification, section Raster link).
 - An engine presents no beat while the core is in reset, and its beats must
   come from flops that meet the raster link budget.
 
@@ -40,8 +38,8 @@ Depth slices
 - Each depth slice takes quads over valid/ready at the slice's own port
   ``ds<k>``. ``ds<k>_ready`` may stay low as long as needed. The other
   slices go on until a skid FIFO holds a quad for the stalled slice at its
-  head, or until the span rule stops the engines. The block makes progress
-  only while each depth slice eventually raises ``ready`` again.
+  head, or until the block's span hold stops the engines. The block makes
+  progress only while each depth slice eventually raises ``ready`` again.
 - ``ds<k>_ready`` drives only register enables inside the block, so it may
   come late in the cycle within its budget. ``ds<k>_valid`` and
   ``ds<k>_data`` come straight from the output flops of the slice partition.

@@ -313,11 +313,13 @@ Sequence rules:
 - Every primitive is ended exactly once. A primitive with quads is ended by
   its last quad (``valid`` and ``end`` set), and a primitive without quads by a
   marker-only beat.
-- The engines together keep the span between the oldest unissued primitive and
-  the newest ended one at 2044 sequences or less. A primitive counts as issued
-  once all its quads have been issued by their slices, and a primitive without
-  quads once its end beat has been accepted. The block cannot check this rule,
-  and the testbench asserts it.
+
+The engines need not watch how far ahead of the oldest unissued primitive
+they run. The block passes a beat on from its skid FIFO only while the beat's
+sequence is at most 2044 past the oldest bound of the four slices, as the
+specification describes (section Span hold). A beat further ahead waits at
+the head of its FIFO without returning its credit. Its engine stalls once it
+has spent its credits and goes on when the slices catch up.
 
 A beat without a credit, or a beat presented while the core is in reset, is a
 protocol violation. Beats during a core reset are dropped. The block does not
@@ -580,6 +582,12 @@ Requests that meet
      - The queues for that slice fill up to their link credits. A skid FIFO
        whose head is a quad for that slice then stops, and its engine runs
        out of credits. No quad is lost or reordered.
+   * - ``ds<k>_ready`` low while the engines go on with primitives that are
+       empty or touch only the other slices
+     - The oldest bound of slice *k* stays at or before its oldest waiting
+       quad. Every skid FIFO stops once its head is more than 2044 sequences
+       past it, and the engines run out of credits. Delivery resumes in order
+       when ``ready`` returns.
 
 Partition ports
 ===============
@@ -655,6 +663,12 @@ xbar
      - 1
      -
      - from ``src<s>_credit`` of slice *k*, one pulse per issued quad
+   * - ``slice<k>_oldest``
+     - in
+     - 12
+     -
+     - from ``stat_oldest`` of slice *k*, captured by a port flop. The
+       oldest of the four limits every skid pop.
    * - ``cfg_tile_size``
      - in
      - 2
@@ -740,10 +754,17 @@ order_slice
      - 32
      - 0
      - registered count of transfers at ``out`` (valid and ready), wrapping
+   * - ``stat_oldest``
+     - out
+     - 12
+     - 0
+     - registered oldest of the four bound registers by wrapped sequence,
+       two edges behind them, never moving backward
 
 In the top, ``link<s><k>_*`` of ``xbar`` connect straight to ``src<s>_*`` of
-slice *k*, ``src<s>_credit`` to ``link<s><k>_credit``, and ``out_*`` of slice
-*k* to ``ds<k>_*``, with no flops between them.
+slice *k*, ``src<s>_credit`` to ``link<s><k>_credit``, ``stat_oldest`` of
+slice *k* to ``slice<k>_oldest``, and ``out_*`` of slice *k* to ``ds<k>_*``,
+with no flops between them.
 
 Scan
 ====

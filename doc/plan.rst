@@ -171,12 +171,10 @@ Engines and crossbar
   its slice with ``end`` set and marker-only beats to the other slices in the
   same cycle. A marker-only entry sends marker-only beats to all four slices.
 - Markers take no link credit and no queue entry.
-- Engines keep the span between the oldest unissued primitive and the newest
-  ended one at 2044 sequences or less. The block cannot check this, and the
-  testbench asserts it. For this rule a primitive is issued once all its quads
-  have been issued, and a primitive without quads once its end beat has been
-  accepted. The primitive that each engine has open counts as unissued, even
-  when it has sent nothing yet.
+- The crossbar keeps every beat that leaves a skid FIFO within
+  ``SPAN_LIMIT`` (2044) sequences of the oldest bound in the four slices
+  (section Span hold). Engines need not keep a span of their own. A held
+  beat keeps its credit, so its engine stalls on credits.
 
 Slice state
 -----------
@@ -315,8 +313,9 @@ that has not issued, going to slice *k* from engine *s*.
 *The skid FIFO drains to q.* Each beat ahead of *q* in the skid FIFO of *s*
 was sent before it, so it is either a quad of a complete primitive or of *P*
 ahead of *q*, and those have issued and left the FIFO, or a marker. Markers
-pop without credit, one per cycle. The engine's credits come back as these
-entries leave, so *q* itself can be sent.
+pop without credit, one per cycle, and no beat up to *P* is held once *G* has
+reached *P* (section Why the hold cannot deadlock). The engine's credits come
+back as these entries leave, so *q* itself can be sent.
 
 *The link to slice k has credit for q.* Link credits are taken at the skid pop
 and returned at the issue. The quads of *s* that were popped to slice *k*
@@ -343,60 +342,88 @@ that the depth slice raises ``ready`` again, *q* issues.
 The same argument then applies to the next quad, so the block never
 deadlocks. Both models check this at their sizes.
 
-Why the span is limited to 2044
--------------------------------
+Span hold
+---------
 
-The newest ended primitive is at most *P* + 2044, so each ``marker[u]`` is at
-most *P* + 2044 and each ``marker[u] + 4`` at most *P* + 2048. The comparison
-``older(P, b)`` holds for all *b* from *P* + 1 to *P* + 2048, so the bound of
-each idle source stays inside the window and the oldest quad becomes eligible
-as shown. With a span of 2045, engine *P* + 1 mod 4 could end *P* + 2045, its
-bound would reach *P* + 2049, ``older(P, P + 2049)`` is false, and the oldest
-quad would never issue while the engines wait for it. The limit is therefore
-tight. The message model drains from every state at the limit and deadlocks
-one sequence past it.
+The window of ``older`` is half the sequence space. A beat that arrives more
+than 2048 sequences past a bound of its slice compares as older than that
+bound, and a ``marker[u] + 4`` that far ahead takes the bound of *u* out of
+the window. An engine cannot prevent either, because the only feedback it
+gets is its credit. With ``ds0_ready`` low and slice 0 holding quad 8 of
+engine 0, the engines can go on with primitives that are empty or touch only
+the other slices, and marker-only beats need neither link credit nor queue
+entry. After about 514 beats engine 1 has ended primitive 2053, ``bound[1]``
+in slice 0 is 2057 and ``older(8, 2057)`` is false, so quad 8 never issues.
+If engine 1 then sends quad 2057 to slice 0, that quad is taken as older and
+issues first.
 
-The span counts the primitive that each engine has open, whether it has sent
-quads or not, because the engine can still send quads of it. If it were left
-out, the other engines could end primitives more than the window beyond it.
-Their quads would then compare as older than the open primitive, which is that
-engine's bound in a slice where its queue is empty, and could issue ahead of
-its quads. The slice pipeline model finds such a case when the open
-primitives are taken out of the span.
+The crossbar therefore limits how far a beat may run ahead of the slices:
 
-The limit also keeps the heads inside the window, but only together with the
-latency of the pipeline. A quad belongs at most to the primitive after its
-engine's newest ended one, so to *P* + 2048 at most, and *P* + 2048 belongs to
-the engine of *P*. Once the markers and refills of the primitives before *P*
-have arrived, the bounds of the other sources are newer than *P*, so no head
-is more than 2047 ahead of another source's bound. That leaves a margin of one
-sequence number, and a bound that still lags behind *P* could be passed by a
-quad sent after *P* moved on. A bound lags behind *P* in two cases:
+- Each slice registers the wrapped minimum of its four bound registers, the
+  values that eligibility compares, and drives it on ``stat_oldest``. The
+  six pairwise comparisons of eligibility pick the oldest bound, so the
+  minimum costs a 4:1 select and two flop stages, one after
+  ``issue_select`` and one at the port. The reset value is 0, the minimum
+  of the reset bounds.
+- The crossbar captures each ``slice<k>_oldest`` in a port flop and registers
+  the wrapped minimum of the four as *G*.
+- Each ingress holds its skid head, quad or marker-only entry, while
+  ``(head_seq - G) mod 4096 > SPAN_LIMIT``. The head's sequence sits in a
+  flop loaded ahead like the head's control bits, and the hold flag is
+  registered from the sequence that the head will have after the edge, so the
+  pop reads one more flop. A held head is not popped, its engine credit is
+  not returned, and the engine stalls once it has spent its eight credits.
 
-- ``floor[u]`` after an issue from *u*, until the refill reaches the head
-  file. It trails the oldest quad of *u* in the queue by at most three cycles
-  after the pop.
-- ``marker[u]`` while the marker of a primitive without quads is on its way.
-  It is counted six edges after its beat was presented at the port.
+*G* reaches the ingress five edges after a bound register changes: the slice's
+two status flops, the crossbar's port flop, the register of *G* and the hold
+flag. The ports are timed like the links (section Port budgets).
 
-A quad that the span lets an engine send only after such an issue or end
-needs six edges from its port to its queue and issues at edge 9 at the
-earliest (section Head prefetch and HEAD_DEPTH), so both bounds have caught up
-by then.
+Why the hold keeps order
+------------------------
 
-A backlog in a skid FIFO cannot widen this gap. Markers pop one a cycle, so a
-marker-only beat is held up only behind a quad of the same source that waits
-for link credit. That quad has not issued and belongs to an older primitive,
-so it holds back the oldest unissued primitive, and the span with it. This
-argument is reasoned and not model-checked.
+Bounds never move backward (section Why bounds never move backward), so the
+wrapped minimum of a slice never does, and neither does *G*. A stale *G* is
+therefore at or before the current minimum over all sixteen bounds. Every
+beat that leaves a skid FIFO has a sequence of at most *G* + 2044, so it is
+at most 2044 past every bound in every slice, and at most 2044 past the
+oldest unissued quad of any slice. Each ``marker[u] + 4`` then stays within
+*G* + 2048, so every bound lies between the current minimum *m* and
+*m* + 2048. Only *m* and *m* + 2048 are 2048 apart in that range, and they
+share ``seq[1:0]``, so two bounds of different sources are never 2048 or more
+apart, and every comparison of eligibility gives the true order.
+A bound of *u* is never newer than a quad that *u* can still deliver (section
+Why the rule keeps order), and the order argument holds unchanged.
 
-The message model has no timing, and when it takes the span from the
-primitives and quads alone it finds the race. It therefore also takes the
-span from the slices' bounds, in place of the latency. The slice pipeline
-model keeps the latency inside the slice, with engines that send in the cycle
-after a pop, sooner than real ones, and finds no overtaking at its sizes.
-The edges from the port to the link input flop are in neither model, and the
-testbench covers the marker case at full size with one trace.
+The limit is tight. At 2045 a marker-only beat could end *G* + 2045, the bound
+of its source would move to *G* + 2049, and ``older(G, G + 2049)`` is false,
+so the oldest quad would never issue. The message model deadlocks one
+sequence past its scaled limit (section Findings).
+
+Because *G* is taken from the bound registers, it already contains every
+lag of the slice: a floor that trails its queue after a pop, a marker on its
+way through the pipeline, and the primitive that an engine has open, whose
+sequence is ``marker[u] + 4`` wherever its queue is empty. None of them needs
+a timing argument of its own, and each can only make *G* older and the hold
+stricter.
+
+Why the hold cannot deadlock
+----------------------------
+
+Every bound is at or below the oldest beat that its source can still deliver
+to its slice. Take a state in which nothing moves and no refill read is in
+flight, and let *P* be the oldest primitive that is not complete. All
+primitives before *P* are complete, so their markers have been counted in
+every slice, and every head file holds the oldest quads of its queue. Every
+bound is then at *P* or newer, and the bound of the source of *P* is *P* in
+the slice that still waits for a beat of *P*, so *G* = *P* once the status
+flops have settled. The first beat of *P* that is still in its skid FIFO, if
+any, is at the head, because every beat ahead of it belongs to a complete
+primitive or to *P* and has left. ``(P - G) mod 4096`` is 0, so that beat is
+not held.
+
+While a refill read is in flight, a bound can hold a floor from an earlier
+issue that is older than *P*. The refill completes without any pop, so this
+ends on its own, and *G* then moves up to *P*.
 
 Pipeline
 ========
@@ -552,7 +579,10 @@ Units
    * - xbar
      - ``ingress`` x4
      - ingress flops, credit return toward the engine, skid FIFO of
-       ``SKID_DEPTH`` entries in flops, tile steering
+       ``SKID_DEPTH`` entries in flops, tile steering, span hold
+   * - xbar
+     - ``xbar``
+     - port flops of ``slice<k>_oldest`` and the register of *G*
    * - xbar
      - ``link_out`` x16
      - link output flop, link credit counter (128 at reset), marker-only beats
@@ -568,7 +598,7 @@ Units
      - ``HEAD_DEPTH``-entry head file and refill control
    * - order_slice
      - ``issue_select``
-     - bounds, which also hold ``floor[u]``, eligibility, pop
+     - bounds, which also hold ``floor[u]``, eligibility, pop, oldest bound
    * - order_slice
      - ``depth_output``
      - two-entry output buffer, so that ``ready`` drives only register enables
@@ -779,16 +809,17 @@ Pins
      - ``re<s>_``
    * - xbar
      - east
-     - 2,096
-     - ``link<s><k>_``, those for slice *k* within that slice's height
+     - 2,144
+     - ``link<s><k>_`` and ``slice<k>_oldest``, those for slice *k* within
+       that slice's height
    * - xbar
      - south
      - 47
      - clock, reset, scan, test, ``cfg_*``, ``stat_idle``
    * - order_slice
      - west
-     - 524
-     - ``src<s>_``
+     - 536
+     - ``src<s>_``, and ``stat_oldest`` below them
    * - order_slice
      - east
      - 130
@@ -799,9 +830,10 @@ Pins
      - clock, reset, scan, test, ``stat_*``
 
 Pins on the west and east edges use a horizontal layer and those on the north
-and south edges a vertical one. The 524 link pins of a slice fit its 58 um
-west edge on under half the M4 tracks, and each link crosses the link
-channel straight on M4 at the same height on both sides.
+and south edges a vertical one. The 536 west pins of a slice fit its 58 um
+edge on under half the M4 tracks, and each link and each bit of
+``stat_oldest`` crosses the link channel straight on M4 at the same height on
+both sides.
 
 Layers
 ------
@@ -947,7 +979,7 @@ is taken as driven by a ``BUFx4_ASAP7_75t_R``.
      - top flop
      - 0.565
    * - xbar
-     - ``link<s><k>_credit`` in
+     - ``link<s><k>_credit``, ``slice<k>_oldest`` in
      - slice flop
      - 0.565
    * - xbar
@@ -967,7 +999,7 @@ is taken as driven by a ``BUFx4_ASAP7_75t_R``.
      - top flop
      - 0.565
    * - order_slice
-     - ``src<s>_credit`` out
+     - ``src<s>_credit``, ``stat_oldest`` out
      - xbar flop
      - 0.565
    * - order_slice
@@ -1062,6 +1094,10 @@ every level came out well under its estimate (19,000 cells a slice, 21,000 for
 the crossbar and 11,000 for the top). Placement, scan insertion, the clock
 tree and repair buffers add cells, but 108,000 is not reached, and no logic is
 added to reach a size.
+
+The span hold came after this choice. At a depth of 6 it brings a slice to
+12,066 cells (4,154 registers) and the crossbar to 16,513 cells (7,256
+registers), 1,067 cells more in all.
 
 Protocol models
 ===============
@@ -1165,8 +1201,8 @@ We made the following decisions in writing the models:
   empties the queue, the floor takes the counted quad's sequence.
 - Refill requests come from registered state only, and the reads in flight
   count against ``HEAD_DEPTH``.
-- The message model has no timing, so it measures the span from the slices'
-  bounds as well (section Why the span is limited to 2044).
+- The models keep the span in their engines, from the primitives and, in the
+  message model, which has no timing, from the slices' bounds as well.
 
 What the models leave out
 -------------------------
@@ -1180,8 +1216,9 @@ What the models leave out
   eligibility is not checked
 - queues of three entries, whose run passed 3.6 million states at 300 s,
   still growing, and was cut
-- the edges from the raster port to the link input flop, and with them the
-  skid backlog argument in section Why the span is limited to 2044
+- the edges from the raster port to the link input flop
+- the crossbar's span hold, which takes the span from the bounds alone,
+  holds every beat and sees the bounds five edges late (section Span hold)
 
 Findings
 --------
@@ -1230,15 +1267,16 @@ We take the following from them:
 - The bound registers must be loaded from next-state values (section Slice
   state), as ``issue_select`` does. ``bound_register_lag.txt`` sends two
   quads of engine 0 back to back while primitive 1 is open.
-- The span rule keeps order only together with the timing of the pipeline
-  (section Why the span is limited to 2044). ``marker_race.txt`` ends an empty
-  primitive and lets the other engines move on at once.
+- A span taken from the primitives alone does not keep order, because a
+  bound can trail the primitives in the pipeline. ``marker_race.txt`` ends an
+  empty primitive and lets the other engines move on at once. The crossbar
+  therefore takes the span from the bounds (section Span hold).
 - The span limit is tight. ``span_limit_deadlock.txt`` is the legal case at
   2044, with slice 0 stalled, and must drain.
-- Open primitives must count in the span, and the testbench's span assertion
-  includes them.
-- The floor lag of three cycles after a pop (section Why the span is limited
-  to 2044) is exact, because the check fails at two.
+- Open primitives must count in the span. *G* includes them, because the
+  bound of a source with an empty queue is its open primitive.
+- A floor trails its queue by at most three cycles after a pop, and the check
+  fails at two. A trailing floor only holds *G* back.
 
 The assertion of R1 is stronger than order needs. With queues of three, head
 files of 1 and engines that react in the cycle after a pop, a floor can alias
