@@ -171,10 +171,68 @@ foreach entry $macro_gates {
 puts $report [format "%-60s %8.1f %8.1f" "mean register arrival" $mean_fast [mean_clock_arrival clk slow]]
 close $report
 
-# The macro branch is kept from repair, which would otherwise size it back
-# toward the registers' arrival.
+# LATE PORT REGISTERS
+# The registers named in late_port_registers are clocked late_port_offset
+# after the mean register arrival at the slow corner, through delay buffers
+# ahead of their clock pins. The mean moves with them, so the other port
+# registers, which capture the inputs, end up before it and need less hold
+# delay behind their ports. Every port register must stay within 5% of the
+# period of the mean.
+proc mean_pin_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set late_buffers 0
+if {[info exists late_port_registers]} {
+  set late_pins {}
+  foreach cell [get_cells $late_port_registers] {
+    lappend late_pins [get_full_name $cell]/CLK
+  }
+  if {[llength $late_pins] == 0} {
+    fail "late_port_registers match no register"
+  }
+  # Registers fixed beside their ports are dont_touch, which insert_buffer
+  # refuses at a load, so they are freed for the clock buffers alone.
+  set kept {}
+  foreach cell [get_cells $late_port_registers] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set lag [expr {[mean_pin_arrival $late_pins slow] - [mean_clock_arrival clk slow]}]
+    if {$lag >= $late_port_offset} {
+      break
+    }
+    set groups [dict create]
+    foreach pin $late_pins {
+      dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+    dict for {net pins} $groups {
+      insert_buffer -buffer_cell $late_port_cell -load_pins [get_pins $pins] \
+        -buffer_name late_port_clock -net_name late_port_clock
+      incr late_buffers
+    }
+    estimate_parasitics -placement
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts [format "late port registers: %d delay buffers, %.1f ps after the mean at the slow corner" \
+    $late_buffers [expr {[mean_pin_arrival $late_pins slow] - [mean_clock_arrival clk slow]}]]
+}
+
+# The macro branch and the late port branches are kept from repair, which
+# would otherwise size them back toward the registers' arrival.
 foreach inst [$block getInsts] {
-  if {[string match macro_clock* [$inst getName]] || [string match clock_root_delay* [$inst getName]]} {
+  if {[string match macro_clock* [$inst getName]] || [string match clock_root_delay* [$inst getName]]
+      || [string match late_port_clock* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -67,10 +67,10 @@ set pass_repeater BUFx4_ASAP7_75t_R   ;# about 80 ps of slew over one slice of M
 set pass_inverter INVx4_ASAP7_75t_R
 
 # PORT BUFFERS
-# Every input register here sits beside its port, and its hold against the
-# derates of a long tree needs delay that the kit's hold cell gives as the
-# port buffer itself.
-set input_buffer  HB4xp67_ASAP7_75t_R
+# Every input register here sits beside its port. Hold repair gives each the
+# delay that it still needs once the output stage runs late (see below), which
+# is less than the largest hold cell would give as the port buffer.
+set input_buffer  BUFx2_ASAP7_75t_R
 set output_buffer BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
@@ -83,15 +83,24 @@ set clock_root_buffer      BUFx24_ASAP7_75t_SL
 set clock_max_skew         40
 set clock_cluster_diameter 10
 
+# The output stage of the pass-through bus is clocked after the mean, so that
+# the input registers sit before it. Hold at the outputs gains and the bus has
+# setup to spare. The sign-off allows 5% of the period (47 ps) from the mean.
+set late_port_registers {u_pass_through.stage2_data_q*}
+set late_port_offset    36
+set late_port_cell      BUFx4_ASAP7_75t_SL
+
 # REPAIR
 # Slew is repaired toward 80 ps for the second stepping's figures. The port
 # registers here are balanced against the partitions' own registers, so the
-# 5% derates on that long tree cost hold delay at every input. Hold gets no
-# margin beyond the limit, and the kit's hold cells give the delay in less
-# area than buffers.
+# 5% derates on that long tree cost hold delay at every input. The kit's hold
+# cells give that delay in less area than buffers. A hold margin of exactly 0
+# still pads ends that meet hold narrowly, which on the r04 top added 1,911
+# hold buffers at global route for 5 failing ends, so the margin sits just
+# under 0 before routing.
 set slew_margin  33
 set setup_margin 0
-set hold_margin  0
+set hold_margin  -0.01
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
