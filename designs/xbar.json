@@ -63,7 +63,8 @@
       "+test=copy_apb_reset",
       "+test=registers",
       "+test=backpressure",
-      "+test=head_run"
+      "+test=head_run",
+      "+test=span_hold"
     ],
     "timescale": "1ns/1ps"
   },
