@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=backpressure",
       "+test=head_run",
-      "+test=span_hold"
+      "+test=span_hold",
+      "+test=pass_through"
     ],
     "timescale": "1ns/1ps"
   },
