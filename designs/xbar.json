@@ -65,7 +65,9 @@
       "+test=backpressure",
       "+test=head_run",
       "+test=span_hold",
-      "+test=pass_through"
+      "+test=pass_through",
+      "+test=engine_reset",
+      "+test=marker_credit"
     ],
     "timescale": "1ns/1ps"
   },
