@@ -78,7 +78,8 @@
       "+test=span_hold",
       "+test=pass_through",
       "+test=engine_reset",
-      "+test=marker_credit"
+      "+test=marker_credit",
+      "+test=short_core_reset"
     ],
     "timescale": "1ns/1ps"
   },
