@@ -107,6 +107,10 @@ SIM_THREADS ?= 2
 SIM_RUN = $(POPPY) sim --top $(SIM_TOP) --timescale 1ns/1ps --threads $(SIM_THREADS) \
           -v $(SIM_LIBRARY) $(SIM_FILES)
 
+# Appended to SIM_RUN, $(call SIM_RANDOM_START,SEED,MODULE) starts every
+# register of MODULE from a random state drawn from SEED.
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
 # PLACE AND ROUTE
 # The layout scripts keep to OpenROAD's commands. Layouts pass to other tools as DEF.
 PNR_THREADS ?= 8
