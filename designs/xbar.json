@@ -68,7 +68,8 @@
       "+test=pass_through",
       "+test=engine_reset",
       "+test=marker_credit",
-      "+test=short_core_reset"
+      "+test=short_core_reset",
+      "+test=power_up"
     ],
     "timescale": "1ns/1ps"
   },

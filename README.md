@@ -90,6 +90,7 @@ pictures, Verilator, KLayout) come from the machine.
 | `make check_floorplan LEVEL=order_slice` | the floorplan and scan targets on a placed level |
 | `make equivalence-placed LEVEL=order_slice` | equivalence of the placed, stitched netlist with the RTL |
 | `make bench TEST=workload` | one testbench run in the simulator |
+| `make bench_power_up` | the power-up run from random register start states, in the simulator and in Verilator |
 | `make model` | the protocol models (outside CI) |
 | `make check-scan check-xstate check-shares check-flat-timing` | the project's own checks of the final databases |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
