@@ -46,13 +46,15 @@ models) gives the sizes and results.
      - Engines keep the span at 2044 or less, with the primitive that each
        engine has open counted even when it has sent nothing, which the
        testbench asserts.
-     - ``+test=span_limit``, which stalls one depth slice until the span
-       limit with a watchdog on the outputs, and replays
-       ``span_limit_deadlock.txt`` (the legal case at 2044, which must
-       drain) and ``marker_race.txt``. The model runs ``message`` and
-       ``message_liveness`` with the engines run to the scaled limit, and the
-       variants ``span_past_limit``, ``span_without_open_primitives`` and
-       ``untimed_span``, which fail.
+     - ``+test=span_limit``, which stalls one depth slice until the
+       crossbar stops the engines at the span limit, with a watchdog on the
+       outputs, and replays ``span_limit_deadlock.txt`` (the legal case at
+       2044, which must drain) and ``marker_race.txt``. ``+test=span_hold``,
+       which holds an early quad in slice 0 while engines with no span rule
+       of their own send 3000 primitives that avoid it. The model runs
+       ``message`` and ``message_liveness`` with the engines run to the
+       scaled limit, and the variants ``span_past_limit``,
+       ``span_without_open_primitives`` and ``untimed_span``, which fail.
    * - R3
      - With a marker as a beat of its own, a primitive of *Q* quads costs
        *Q* + 1 beats, which caps one-quad primitives at 0.5 quads a cycle a
@@ -98,8 +100,10 @@ models) gives the sizes and results.
        seen it low. Writes to ``TILE_SIZE`` and ``SLICE_MAP`` while the flag
        is high also end with ``apb_pslverr``.
      - ``+test=apb_core_reset``, reads and writes swept over ``pclk``
-       offsets around a core reset. ``+test=core_reset``, a core register
-       access in the first cycle after the reset ends.
+       offsets around a core reset, reaching every outcome.
+       ``+test=short_core_reset``, a waiting ``COPY`` and a 6 ns core reset
+       at eight offsets over the ``pclk`` period. ``+test=core_reset``, a
+       core register access in the first cycle after the reset ends.
    * - R7
      - ``presetn`` during a copy clears the tile table and tile size, so the
        core copies defaults or a mix of old and new bits.
@@ -109,7 +113,8 @@ models) gives the sizes and results.
        ``TILE_SIZE`` or ``SLICE_MAP`` gets wait states while that request is
        open.
      - ``+test=copy_apb_reset``, ``presetn`` swept over core-cycle offsets
-       around a copy. ``+test=apb_reset``, an APB access in the first cycle
+       from two ``pclk`` periods before a copy, reaching both the old and
+       the new table. ``+test=apb_reset``, an APB access in the first cycle
        after the reset ends.
    * - R8
      - The macro Liberty charges 1.345 pJ on each edge of ``rclk`` and

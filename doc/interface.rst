@@ -301,6 +301,11 @@ Credits:
   for each skid entry that it frees.
 - A credit is a one-cycle pulse on ``re<s>_credit``, at most one per cycle.
   The engine counts them and spends one on each beat.
+- Every beat, a marker-only beat included, takes one engine credit and one
+  skid FIFO entry, and its credit is returned when it leaves the skid FIFO.
+  Only the marker-only beats that the crossbar passes on to the slices take
+  no link credit. The testbench asserts at each raster port that no beat is
+  sent without a credit.
 - The engine's turnaround is one cycle. It samples ``re<s>_credit`` at an
   edge and may launch a beat that uses that credit at the next edge. The block's
   skid depth is sized for exactly this turnaround.
@@ -465,8 +470,9 @@ Both must be asserted at power-up with both clocks running.
 Core reset
 ----------
 
-- ``rst_n`` must stay low for at least 40 ns (4 ``pclk`` cycles) with both
-  clocks running.
+- ``rst_n`` must stay low for at least 6 ns with both clocks running, which
+  spans six ``clk`` edges. A pulse shorter than a ``pclk`` period still
+  resets the core and is still seen by the APB side.
 - The reset reaches the core logic by the fourth ``clk`` edge after ``rst_n``
   falls, through the top's pipeline flop and the partitions' own reset
   flops. From then until it ends, ``re<s>_credit``, ``ds<k>_valid`` and
@@ -475,11 +481,16 @@ Core reset
   that edge the block runs on. A ``ds<k>`` transfer in those cycles is an
   ordinary transfer, and a credit pulse in them is void, because the engine
   restarts without credit.
-- Engines present no beat from the fall of ``rst_n`` until they receive a
-  credit after the reset, and restart at sequence 0.
+- The link side of each engine is reset with the core. While ``rst_n`` is low
+  an engine presents no beat and clears its credit count to 0. Each engine
+  takes ``rst_n`` through a synchronizer of its own and must be out of reset
+  by the fourth ``clk`` edge after ``rst_n`` rises, where edge 1 is the first
+  rising edge after it, so that it counts every credit sampled from edge 5
+  on. It presents no beat until its first credit and restarts at sequence 0.
 - The core leaves reset a few ``clk`` edges after ``rst_n`` rises, through the
   two synchronizer flops, the top's pipeline flop and the partitions' own
-  flops. It then returns the credits of the raster links.
+  flops. It then returns the credits of the raster links. The first credit
+  must not be high at edges 1 to 4, and the engines sample it at edge 7.
 - In the ``pclk`` domain a flag follows ``rst_n`` through two synchronizer
   flops, so it rises at the second or third ``pclk`` edge after ``rst_n``
   falls and falls at the second or third edge after ``rst_n`` rises. While the

@@ -1235,8 +1235,7 @@ We take the following from them:
   primitive and lets the other engines move on at once.
 - The span limit is tight. ``span_limit_deadlock.txt`` is the legal case at
   2044, with slice 0 stalled, and must drain.
-- Open primitives must count in the span, and the testbench's span assertion
-  includes them.
+- Open primitives must count in the span.
 - The floor lag of three cycles after a pop (section Why the span is limited
   to 2044) is exact, because the check fails at two.
 

@@ -45,9 +45,12 @@ Closed:
 - Specification, interface, design review table and integration notes (doc/).
 - The whole RTL, with the project's own macro model and assertions of the three
   architectural limits.
-- The self-checking top-level testbench with the reference model: all twelve
-  runs pass at every level; the workload gives 1.0000. Mutants pass at every
-  level (slice 29, crossbar 26, top 28 of 30 caught; r02). Coverage reaches
+- The self-checking top-level testbench with the reference model, in eighteen
+  runs. Four of them (span_limit, span_hold, short_core_reset, pass_through)
+  check rules of the interface specification that the RTL does not meet yet
+  and fail on it. The other fourteen pass, and the workload gives 1.0000.
+  Mutants pass at every level (slice 29, crossbar 26, top 28 of 30 caught;
+  r02), before these runs were added. Coverage reaches
   the 90% line and branch bars at every level.
 - The Murphi models of the messages and of the slice pipeline (`make model`,
   about 11 minutes, outside CI): credits, data, order and drain hold at their
