@@ -63,7 +63,13 @@
       "+test=copy_apb_reset",
       "+test=registers",
       "+test=backpressure",
-      "+test=head_run"
+      "+test=head_run",
+      "+test=span_hold",
+      "+test=pass_through",
+      "+test=engine_reset",
+      "+test=marker_credit",
+      "+test=short_core_reset",
+      "+test=power_up"
     ],
     "timescale": "1ns/1ps"
   },
