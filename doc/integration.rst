@@ -52,13 +52,12 @@ Pass-through bus
 ================
 
 The bus belongs to another block and only passes through. ``pt_out`` repeats
-``pt_in`` two ``clk`` cycles later. Bit 575 is the beat valid, and the data
-bits of each stage load only with it, so they hold their value between beats
-and are unknown after power-up until the first beat. The driving block must
-launch ``pt_in`` from flops on ``clk`` within the pass-through budget, and the
-receiving block must capture ``pt_out`` within the same budget on its side.
-A core reset clears the valid bits and loses the beats in flight, an APB reset
-does not touch the bus, and during scan shift ``pt_out`` toggles.
+all 576 bits of ``pt_in`` two ``clk`` cycles later, in every cycle, and the
+block reads no bit of it. The driving block must launch ``pt_in`` from flops
+on ``clk`` within the pass-through budget, and the receiving block must
+capture ``pt_out`` within the same budget on its side. Neither reset touches
+the bus, so a word is never lost to a core reset, and during scan shift
+``pt_out`` toggles.
 
 The bus crosses the die on M7 over the slice column, and the block uses all
 layers up to M7. The chip may route over the block on M8 and above only.

@@ -122,12 +122,12 @@ the domain of the port is in reset.
      - 576
      - clk
      -
-     - pass-through bus in, bit 575 is its beat valid
+     - pass-through bus in
    * - ``pt_out``
      - out
      - 576
      - clk
-     - bit 575 is 0, bits [574:0] hold
+     - follows ``pt_in``
      - pass-through bus out
    * - ``apb_psel``
      - in
@@ -339,14 +339,12 @@ Markers are never delivered.
 Pass-through bus
 ================
 
-``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, with one rule
-for the data bits. Bit 575 passes every cycle. Bits [574:0] of each stage load
-only when bit 575 of that stage's input is 1, and hold otherwise. The data bits
-have no reset, so ``pt_out[574:0]`` is unknown after power-up until the first
-beat has passed. A core reset clears bit 575 in both stages, so a beat on
-``pt_in`` during a core reset, or in flight when it starts, is lost. An APB
-reset does not affect the bus. The pass-through flops are on scan chains, so
-``pt_out`` toggles during scan shift.
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, on all 576
+bits and in every cycle. The block gives no bit a meaning. The two stages are
+plain flops, neither clock-gated nor reset, so the bus passes through a core
+reset or an APB reset unchanged, and ``pt_out`` is unknown only for the first
+two ``clk`` cycles after power-up. The pass-through flops are on scan chains,
+so ``pt_out`` toggles during scan shift.
 
 APB port and registers
 ======================
@@ -469,12 +467,11 @@ Core reset
   clocks running.
 - The reset reaches the core logic by the fourth ``clk`` edge after ``rst_n``
   falls, through the top's pipeline flop and the partitions' own reset
-  flops. From then until it ends, ``re<s>_credit``, ``ds<k>_valid`` and
-  ``pt_out[575]`` are low, no beat on a raster link or ``pt_in`` is accepted,
-  and the active registers and ``ISSUED_k`` are at their reset values. Before
-  that edge the block runs on. A ``ds<k>`` transfer in those cycles is an
-  ordinary transfer, and a credit pulse in them is void, because the engine
-  restarts without credit.
+  flops. From then until it ends, ``re<s>_credit`` and ``ds<k>_valid`` are
+  low, no beat on a raster link is accepted, and the active registers and
+  ``ISSUED_k`` are at their reset values. Before that edge the block runs on.
+  A ``ds<k>`` transfer in those cycles is an ordinary transfer, and a credit
+  pulse in them is void, because the engine restarts without credit.
 - Engines present no beat from the fall of ``rst_n`` until they receive a
   credit after the reset, and restart at sequence 0.
 - The core leaves reset a few ``clk`` edges after ``rst_n`` rises, through the

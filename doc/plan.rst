@@ -609,15 +609,16 @@ A core reset alone:
 - empties the skid FIFOs, link flops, queues, head files and output buffers,
   returns all link credit counters to 128, the markers to *u* - 4 and the
   bounds to *u*, and clears ``ISSUED_k``
-- holds ``re<s>_credit``, ``ds<k>_valid`` and ``pt_out[575]`` low, drops any
-  beat presented on a raster link or the pass-through bus, and returns the
-  active and holding configuration registers to their defaults
+- holds ``re<s>_credit`` and ``ds<k>_valid`` low, drops any beat presented
+  on a raster link, and returns the active and holding configuration
+  registers to their defaults
 - makes each APB access to a core register complete at once with an error
   while the synchronized reset flag in the APB domain is high, including an
   access that was already waiting on the crossing, and holds the holding
   registers at their defaults, so that a write to them also completes at once
   with an error and has no effect
-- leaves ``ID``, ``SCRATCH`` and the APB state machine running
+- leaves ``ID``, ``SCRATCH``, the APB state machine and the pass-through bus
+  running
 
 After it ends, the crossbar returns ``SKID_DEPTH`` credits to each engine,
 and the engines restart at sequence 0.
@@ -852,8 +853,6 @@ test enable tied to ``scan_en | test_mode``.
      - write of that entry
    * - each head-prefetch entry
      - load of that entry
-   * - each pass-through stage, bits [574:0]
-     - bit 575 of the stage's input
    * - each macro ``wclk``
      - its write enable
    * - each macro ``rclk``

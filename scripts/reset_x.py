@@ -20,7 +20,7 @@ HELD_INPUTS = {
 CONTROL_OUTPUTS = {
     "order_slice": [r"src\d_credit", r"out_valid", r"stat_idle", r"stat_issued"],
     "xbar": [r"re\d_credit", r"link\d\d_(valid|end)", r"stat_idle"],
-    "quad_xbar": [r"re\d_credit", r"ds\d_valid", r"pt_out\[575\]", r"apb_pready", r"apb_pslverr", r"apb_prdata"],
+    "quad_xbar": [r"re\d_credit", r"ds\d_valid", r"apb_pready", r"apb_pslverr", r"apb_prdata"],
 }
 
 CORE_PERIOD = 0.943
@@ -55,8 +55,6 @@ def write_bench(args):
                 values[name] = value if "'" in value else f"{width}'d{value}"
     held = set(values)
     values.update({name: "1'b0" for name in ("clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode") if name in names})
-    if "pt_in" in names:
-        held.add("pt_in[575]")
 
     # Each control output bit goes into the trace by name.
     watched = []
@@ -92,8 +90,6 @@ def write_bench(args):
     ]
     if "pclk" in names:
         bench.append(f"  always #{APB_PERIOD / 2:.4f} pclk = ~pclk;")
-    if "pt_in" in names:
-        bench += ["", "  initial pt_in[575] = 1'b0;"]
     bench += [
         "",
         "  // Every watched bit, at every falling core clock edge once reset has",

@@ -67,7 +67,6 @@ module quad_xbar
   // RESETS
   logic core_reset_n;
   logic apb_reset_n;
-  logic test_enable;
 
   reset_sync u_reset_sync (
     .clk          (clk),
@@ -78,8 +77,6 @@ module quad_xbar
     .core_reset_n (core_reset_n),
     .apb_reset_n  (apb_reset_n)
   );
-
-  assign test_enable = scan_en | test_mode;
 
   // RASTER LINKS
   logic [NUM_SOURCES-1:0] raster_busy;
@@ -464,11 +461,9 @@ module quad_xbar
 
   // PASS-THROUGH BUS
   pass_through u_pass_through (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .test_enable (test_enable),
-    .pt_in       (pt_in),
-    .pt_out      (pt_out)
+    .clk    (clk),
+    .pt_in  (pt_in),
+    .pt_out (pt_out)
   );
 
   // REGISTERS
