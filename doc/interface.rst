@@ -62,7 +62,7 @@ the domain of the port is in reset.
      - 1
      -
      -
-     - static, 1 in test, bypasses both reset synchronizers
+     - static, 1 in test, bypasses the reset synchronizers
    * - ``scan_in``
      - in
      - 23
@@ -477,20 +477,31 @@ Core reset
 - The core leaves reset a few ``clk`` edges after ``rst_n`` rises, through the
   two synchronizer flops, the top's pipeline flop and the partitions' own
   flops. It then returns the credits of the raster links.
-- In the ``pclk`` domain a flag follows ``rst_n`` through two synchronizer
-  flops, so it rises at the second or third ``pclk`` edge after ``rst_n``
-  falls and falls at the second or third edge after ``rst_n`` rises. While the
-  flag is high, ``TILE_SIZE`` and ``SLICE_MAP`` are held at their reset values
-  and writes to them are refused with an error (section Requests that meet).
-  The core is always out of reset before the flag falls.
+- In the ``pclk`` domain a core-reset flag is set through a reset
+  synchronizer that ``rst_n`` clears asynchronously, and its pipeline flop.
+  The flag rises at the first ``pclk`` edge after ``rst_n`` falls, or the
+  second when ``rst_n`` falls just before an edge, and falls at the third or
+  fourth edge after ``rst_n`` rises. Registers act on it from the edge after
+  each of these. While the flag is high, ``TILE_SIZE`` and ``SLICE_MAP`` are
+  held at their reset values and writes to them are refused with an error
+  (section Requests that meet). The core is always out of reset before the
+  flag falls. Even a pulse on ``rst_n`` shorter than a ``pclk`` cycle leaves
+  the flag high at two ``pclk`` edges or more.
 - ``ID``, ``SCRATCH`` and the APB port work throughout.
 
 APB reset
 ---------
 
-- While ``presetn`` is low, and until the second or third ``pclk`` edge after
-  it rises, the APB side is in reset and ``apb_pready``, ``apb_pslverr`` and
-  ``apb_prdata`` are 0, so no transfer completes.
+- ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the fall of
+  ``presetn`` until the third or fourth ``pclk`` edge after it rises, so no
+  transfer completes.
+- The APB registers take the reset from a pipeline flop, which takes it at the
+  first ``pclk`` edge after ``presetn`` falls (the second when ``presetn``
+  falls just before an edge). The block decides an access at the edge that
+  ends its setup phase. If that is the first edge after ``presetn`` falls,
+  the access can still start, and a core access raises its request. From the
+  second edge on no access starts until the APB side runs again, at the
+  fourth or fifth edge after ``presetn`` rises.
 - An access started while the APB side is still in reset waits and is served
   normally once the reset has ended, including an access whose access phase
   is already under way.
@@ -498,8 +509,9 @@ APB reset
   request and operation, the active registers and all traffic are not
   affected.
 
-With ``test_mode`` at 1 both synchronizers are bypassed and the resets follow
-the ports.
+With ``test_mode`` at 1 the synchronizers are bypassed, and each reset reaches
+its registers through its pipeline flop, one edge of their clock after the
+port.
 
 Requests that meet
 ==================
@@ -539,7 +551,8 @@ Requests that meet
        ``SLICE_MAP``, which return their reset values, are served as usual.
    * - A core access waiting on the crossing when a core reset starts
      - It completes with ``apb_pslverr`` 1, with ``apb_pready`` high within
-       four ``pclk`` cycles of the fall of ``rst_n``, and drops its request. A
+       three ``pclk`` cycles of the fall of ``rst_n``, and drops its request.
+       This holds for an ``rst_n`` pulse shorter than a ``pclk`` cycle too. A
        ``COPY`` cut this way may or may not have loaded the active registers,
        which the reset returns to their defaults in either case. No write lands
        after the reset.
@@ -550,9 +563,11 @@ Requests that meet
    * - An APB reset during a copy
      - The copy completes with the values written before the reset. The
        active registers hold either the old or the new table, never a mix.
-       If the transfer was cut by ``presetn``, the APB side drops the
-       request when the acknowledge arrives. A read cut the same way ends
-       without effect. Traffic is not affected.
+       A ``COPY`` whose setup phase ends at the first ``pclk`` edge after
+       ``presetn`` falls still raises its request and is carried out. If the
+       transfer was cut by ``presetn``, the APB side drops the request when
+       the acknowledge arrives. A read cut the same way ends without effect.
+       Traffic is not affected.
    * - A write to ``TILE_SIZE`` or ``SLICE_MAP`` while the request of a
        ``COPY`` cut by an APB reset is still open
      - The write gets wait states until the APB side has seen the copy's

@@ -584,7 +584,7 @@ Units
        the active registers in the core domain
    * - quad_xbar
      - ``reset_sync``
-     - one reset synchronizer per clock domain
+     - three reset synchronizers, each with its pipeline flop
 
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``sram_128x64x2``, ``clock_gate`` and ``sync_2ff``. Each partition port is
@@ -595,12 +595,41 @@ and the output of slice *k* connects straight to the ports ``ds<k>_*``.
 Resets
 ======
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
-asserted asynchronously and released through a two-flop synchronizer in
-``reset_sync``, and ``test_mode`` bypasses both synchronizers. The core reset
-then passes one pipeline flop in the top and is captured again by flops in
-each partition, and all core flops use it as a synchronous reset, because
-the ASAP7 scan flops have no asynchronous reset.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. The ASAP7
+scan flops have no asynchronous reset, so every register uses its reset
+synchronously, and the resets reach them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 44
+
+   * - Synchronizer in ``reset_sync``
+     - Clock
+     - Reset in
+     - Pipeline flop and what it resets
+   * - ``u_core_sync``
+     - ``clk``
+     - ``rst_n``
+     - ``core_reset_n_q``, the top's core logic and each partition's
+       ``rst_n`` port, which the partition captures again in its own flop
+   * - ``u_apb_sync``
+     - ``pclk``
+     - ``presetn``
+     - ``apb_reset_n_q``, the APB state machine, ``SCRATCH`` and the APB
+       outputs
+   * - ``u_apb_core_sync``
+     - ``pclk``
+     - ``rst_n``
+     - ``apb_core_reset_n_q``, the core-reset flag of the APB side (section
+       APB crossing)
+
+Each synchronizer is a ``reset_sync_2ff``, two flops that ``rst_n`` or
+``presetn`` clears asynchronously and that release on their clock. Its second
+flop drives only the pipeline flop, and every register of the domain takes its
+reset from that flop, so a raw reset reaches nothing but synchronizer chains.
+``test_mode`` bypasses all three synchronizers and feeds the raw port to the
+pipeline flop. A reset therefore needs a running clock to act, and it reaches
+the registers one edge of their clock after their synchronizer.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -613,7 +642,7 @@ A core reset alone:
   on a raster link, and returns the active and holding configuration
   registers to their defaults
 - makes each APB access to a core register complete at once with an error
-  while the synchronized reset flag in the APB domain is high, including an
+  while the core-reset flag in the APB domain is high, including an
   access that was already waiting on the crossing, and holds the holding
   registers at their defaults, so that a write to them also completes at once
   with an error and has no effect
@@ -631,6 +660,15 @@ written before the reset. A write to ``TILE_SIZE`` or ``SLICE_MAP`` while the
 request of such a copy is still open gets wait states until the APB side has
 seen its acknowledge and dropped the request, so the holding registers cannot
 change under the copy.
+
+The APB outputs are gated by ``presetn`` itself and fall with it at once. The
+registers behind them see the reset only through the pipeline flop, which
+takes it at the first ``pclk`` edge after ``presetn`` falls. At that edge the
+APB side still runs, so an access sampled there can still start, and a core
+access then raises its request. A ``COPY`` started at that edge is carried out
+with the values in the holding registers like any copy that an APB reset cut,
+so the active registers hold the old or the new table and never a mix. From
+the second edge on nothing starts until the reset has ended.
 
 The timing of both resets at the ports is given in the interface
 specification (section Resets).
@@ -661,13 +699,24 @@ request or acknowledge until the other side has seen it. The constraints bound
 these paths well inside the two cycles of the receiving clock that the
 synchronizer takes (section Port budgets).
 
-The APB side also keeps a flag, ``rst_n`` synchronized into ``pclk``. While the
-flag is high, core register accesses and writes to ``TILE_SIZE`` and
-``SLICE_MAP`` are refused with an error, and the request state and the holding
-registers are held at their defaults. An access that is waiting when the flag
-rises completes with an error and drops its request.
+The APB side also keeps a core-reset flag, the pipeline flop behind
+``u_apb_core_sync``. While the flag is high, core register accesses and writes
+to ``TILE_SIZE`` and ``SLICE_MAP`` are refused with an error, and the request
+state and the holding registers are held at their defaults. An access that is
+waiting when the flag rises completes with an error and drops its request.
 After its own reset the core side acts on a request only once it has seen it
 low, so a request left high across the reset is never taken as a new one.
+
+The flag must not miss a core reset. A pulse on ``rst_n`` shorter than a
+``pclk`` period, although below the minimum of the interface specification,
+still resets the core, which then waits to see the request low while the APB
+side waits for an acknowledge that never comes. A plain two-flop synchronizer
+could miss such a pulse between two ``pclk`` edges, and ``apb_pready`` would
+stay low for good. The asynchronous clear of
+``u_apb_core_sync`` holds its second flop low from the fall of ``rst_n`` until
+the second ``pclk`` edge after it rises, so the flag is seen high at two
+``pclk`` edges or more after any ``rst_n`` pulse. The first of them already
+ends a waiting access and drops its request.
 
 Core idle, for ``COPY`` and ``STATUS[5]``, means that ``xbar`` and all four
 slices report idle and the four top raster link flops hold no beat. Software

@@ -36,13 +36,13 @@ lib = { slow = "build/xbar/views/xbar_slow.lib", typical = "build/xbar/views/xba
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous resets from outside, released through two-flop synchronizers; rst_n also reaches the APB side through its own two-flop synchronizer, so that core-register accesses end with an error"
+reason = "asynchronous resets from outside; each clears a two-flop reset synchronizer in u_reset_sync (u_core_sync on clk and u_apb_core_sync on pclk from rst_n, u_apb_sync on pclk from presetn), whose second flop drives only its pipeline flop (core_reset_n_q, apb_core_reset_n_q, apb_reset_n_q), and every register takes its reset from that flop; presetn also gates the APB outputs at the port, where no register samples it"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the tester controls both resets"
+reason = "test_mode bypasses the three reset synchronizers and feeds the raw resets to their pipeline flops, so that the tester controls both resets"
 
 [[crossing]]
 scheme = "synchroniser"

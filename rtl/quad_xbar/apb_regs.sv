@@ -3,8 +3,9 @@ module apb_regs
   import quad_pkg::*;
 (
   input  logic                        pclk,
+  input  logic                        presetn,          // APB reset port, for the outputs only
   input  logic                        apb_reset_n,      // synchronous, active low
-  input  logic                        rst_n,            // core reset port, for the core-reset flag
+  input  logic                        apb_core_reset_n, // synchronous, low while the core is in reset
   input  logic                        apb_psel,
   input  logic                        apb_penable,
   input  logic                        apb_pwrite,
@@ -56,19 +57,10 @@ module apb_regs
 
   // APB SIDE
 
-  // SYNCHRONIZERS
-  // Neither is reset by presetn, so the flag and the acknowledge stay true
-  // through an APB reset alone.
-  logic core_reset_sync_n;
-  logic core_in_reset;
+  // ACKNOWLEDGE SYNCHRONIZER
+  // Not reset by presetn, so the acknowledge stays true through an APB reset alone.
   logic ack_sync;
-
-  sync_2ff u_core_reset_sync (
-    .clk      (pclk),
-    .rst_n    (1'b1),
-    .async_in (rst_n),
-    .sync_out (core_reset_sync_n)
-  );
+  logic core_in_reset;
 
   sync_2ff u_ack_sync (
     .clk      (pclk),
@@ -77,7 +69,7 @@ module apb_regs
     .sync_out (ack_sync)
   );
 
-  assign core_in_reset = !core_reset_sync_n;
+  assign core_in_reset = !apb_core_reset_n;
 
   // ADDRESS DECODE
   logic [9:0] register_index;
@@ -194,10 +186,15 @@ module apb_regs
     end
   end
 
-  // Outputs fall with the asynchronous assert of the APB reset.
-  assign apb_pready  = pready_q && apb_reset_n;
-  assign apb_pslverr = pslverr_q && apb_reset_n;
-  assign apb_prdata  = apb_reset_n ? prdata_q : '0;
+  // OUTPUTS
+  // Gated by presetn itself, so they fall with it at once and not at the
+  // pclk edges that the registers need before they see the reset.
+  logic apb_outputs_on;
+
+  assign apb_outputs_on = presetn && apb_reset_n;
+  assign apb_pready     = pready_q && apb_outputs_on;
+  assign apb_pslverr    = pslverr_q && apb_outputs_on;
+  assign apb_prdata     = apb_outputs_on ? prdata_q : '0;
 
   // CORE SIDE
 

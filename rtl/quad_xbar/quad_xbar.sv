@@ -3,9 +3,7 @@ module quad_xbar
   import quad_pkg::*;
 (
   input  logic                       clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                       rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic                       pclk,
   input  logic                       presetn,
   input  logic                       scan_en,
@@ -67,15 +65,17 @@ module quad_xbar
   // RESETS
   logic core_reset_n;
   logic apb_reset_n;
+  logic apb_core_reset_n;
 
   reset_sync u_reset_sync (
-    .clk          (clk),
-    .pclk         (pclk),
-    .rst_n        (rst_n),
-    .presetn      (presetn),
-    .test_mode    (test_mode),
-    .core_reset_n (core_reset_n),
-    .apb_reset_n  (apb_reset_n)
+    .clk              (clk),
+    .pclk             (pclk),
+    .rst_n            (rst_n),
+    .presetn          (presetn),
+    .test_mode        (test_mode),
+    .core_reset_n     (core_reset_n),
+    .apb_reset_n      (apb_reset_n),
+    .apb_core_reset_n (apb_core_reset_n)
   );
 
   // RASTER LINKS
@@ -468,25 +468,26 @@ module quad_xbar
 
   // REGISTERS
   apb_regs u_apb_regs (
-    .pclk          (pclk),
-    .apb_reset_n   (apb_reset_n),
-    .rst_n         (rst_n),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_paddr     (apb_paddr),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
-    .apb_pslverr   (apb_pslverr),
-    .clk           (clk),
-    .core_reset_n  (core_reset_n),
-    .xbar_idle     (xbar_idle),
-    .slice_idle    (slice_idle),
-    .slice_issued  (slice_issued),
-    .raster_busy   (raster_busy),
-    .cfg_tile_size (cfg_tile_size),
-    .cfg_slice_map (cfg_slice_map)
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .apb_reset_n      (apb_reset_n),
+    .apb_core_reset_n (apb_core_reset_n),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .clk              (clk),
+    .core_reset_n     (core_reset_n),
+    .xbar_idle        (xbar_idle),
+    .slice_idle       (slice_idle),
+    .slice_issued     (slice_issued),
+    .raster_busy      (raster_busy),
+    .cfg_tile_size    (cfg_tile_size),
+    .cfg_slice_map    (cfg_slice_map)
   );
 
   // TOP SCAN CHAINS
