@@ -62,7 +62,7 @@ the domain of the port is in reset.
      - 1
      -
      -
-     - static, 1 in test, bypasses both reset synchronizers
+     - static, 1 in test, bypasses the reset synchronizers
    * - ``scan_in``
      - in
      - 23
@@ -122,12 +122,12 @@ the domain of the port is in reset.
      - 576
      - clk
      -
-     - pass-through bus in, bit 575 is its beat valid
+     - pass-through bus in
    * - ``pt_out``
      - out
      - 576
      - clk
-     - bit 575 is 0, bits [574:0] hold
+     - follows ``pt_in``
      - pass-through bus out
    * - ``apb_psel``
      - in
@@ -346,14 +346,12 @@ Markers are never delivered.
 Pass-through bus
 ================
 
-``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, with one rule
-for the data bits. Bit 575 passes every cycle. Bits [574:0] of each stage load
-only when bit 575 of that stage's input is 1, and hold otherwise. The data bits
-have no reset, so ``pt_out[574:0]`` is unknown after power-up until the first
-beat has passed. A core reset clears bit 575 in both stages, so a beat on
-``pt_in`` during a core reset, or in flight when it starts, is lost. An APB
-reset does not affect the bus. The pass-through flops are on scan chains, so
-``pt_out`` toggles during scan shift.
+``pt_out`` is ``pt_in`` delayed by exactly two ``clk`` cycles, on all 576
+bits and in every cycle. The block gives no bit a meaning. The two stages are
+plain flops, neither clock-gated nor reset, so the bus passes through a core
+reset or an APB reset unchanged, and ``pt_out`` is unknown only for the first
+two ``clk`` cycles after power-up. The pass-through flops are on scan chains,
+so ``pt_out`` toggles during scan shift.
 
 APB port and registers
 ======================
@@ -477,9 +475,9 @@ Core reset
   resets the core and is still seen by the APB side.
 - The reset reaches the core logic by the fourth ``clk`` edge after ``rst_n``
   falls, through the top's pipeline flop and the partitions' own reset
-  flops. From then until it ends, ``re<s>_credit``, ``ds<k>_valid`` and
-  ``pt_out[575]`` are low, no beat on a raster link or ``pt_in`` is accepted,
-  and the active registers and ``ISSUED_k`` are at their reset values. Before
+  flops. From then until it ends, ``re<s>_credit`` and ``ds<k>_valid`` are
+  low, no beat on a raster link is accepted, and the active registers and
+  ``ISSUED_k`` are at their reset values. The pass-through bus runs on. Before
   that edge the block runs on. A ``ds<k>`` transfer in those cycles is an
   ordinary transfer, and a credit pulse in them is void, because the engine
   restarts without credit.
@@ -493,20 +491,31 @@ Core reset
   two synchronizer flops, the top's pipeline flop and the partitions' own
   flops. It then returns the credits of the raster links. The first credit
   must not be high at edges 1 to 4, and the engines sample it at edge 7.
-- In the ``pclk`` domain a flag follows ``rst_n`` through two synchronizer
-  flops, so it rises at the second or third ``pclk`` edge after ``rst_n``
-  falls and falls at the second or third edge after ``rst_n`` rises. While the
-  flag is high, ``TILE_SIZE`` and ``SLICE_MAP`` are held at their reset values
-  and writes to them are refused with an error (section Requests that meet).
-  The core is always out of reset before the flag falls.
+- In the ``pclk`` domain a core-reset flag is set through a reset
+  synchronizer that ``rst_n`` clears asynchronously, and its pipeline flop.
+  The flag rises at the first ``pclk`` edge after ``rst_n`` falls, or the
+  second when ``rst_n`` falls just before an edge, and falls at the third or
+  fourth edge after ``rst_n`` rises. Registers act on it from the edge after
+  each of these. While the flag is high, ``TILE_SIZE`` and ``SLICE_MAP`` are
+  held at their reset values and writes to them are refused with an error
+  (section Requests that meet). The core is always out of reset before the
+  flag falls. Even a pulse on ``rst_n`` shorter than a ``pclk`` cycle leaves
+  the flag high at two ``pclk`` edges or more.
 - ``ID``, ``SCRATCH`` and the APB port work throughout.
 
 APB reset
 ---------
 
-- While ``presetn`` is low, and until the second or third ``pclk`` edge after
-  it rises, the APB side is in reset and ``apb_pready``, ``apb_pslverr`` and
-  ``apb_prdata`` are 0, so no transfer completes.
+- ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from the fall of
+  ``presetn`` until the third or fourth ``pclk`` edge after it rises, so no
+  transfer completes.
+- The APB registers take the reset from a pipeline flop, which takes it at the
+  first ``pclk`` edge after ``presetn`` falls (the second when ``presetn``
+  falls just before an edge). The block decides an access at the edge that
+  ends its setup phase. If that is the first edge after ``presetn`` falls,
+  the access can still start, and a core access raises its request. From the
+  second edge on no access starts until the APB side runs again, at the
+  fourth or fifth edge after ``presetn`` rises.
 - An access started while the APB side is still in reset waits and is served
   normally once the reset has ended, including an access whose access phase
   is already under way.
@@ -514,8 +523,9 @@ APB reset
   request and operation, the active registers and all traffic are not
   affected.
 
-With ``test_mode`` at 1 both synchronizers are bypassed and the resets follow
-the ports.
+With ``test_mode`` at 1 the synchronizers are bypassed, and each reset reaches
+its registers through its pipeline flop, one edge of their clock after the
+port.
 
 Requests that meet
 ==================
@@ -555,7 +565,8 @@ Requests that meet
        ``SLICE_MAP``, which return their reset values, are served as usual.
    * - A core access waiting on the crossing when a core reset starts
      - It completes with ``apb_pslverr`` 1, with ``apb_pready`` high within
-       four ``pclk`` cycles of the fall of ``rst_n``, and drops its request. A
+       three ``pclk`` cycles of the fall of ``rst_n``, and drops its request.
+       This holds for an ``rst_n`` pulse shorter than a ``pclk`` cycle too. A
        ``COPY`` cut this way may or may not have loaded the active registers,
        which the reset returns to their defaults in either case. No write lands
        after the reset.
@@ -566,9 +577,11 @@ Requests that meet
    * - An APB reset during a copy
      - The copy completes with the values written before the reset. The
        active registers hold either the old or the new table, never a mix.
-       If the transfer was cut by ``presetn``, the APB side drops the
-       request when the acknowledge arrives. A read cut the same way ends
-       without effect. Traffic is not affected.
+       A ``COPY`` whose setup phase ends at the first ``pclk`` edge after
+       ``presetn`` falls still raises its request and is carried out. If the
+       transfer was cut by ``presetn``, the APB side drops the request when
+       the acknowledge arrives. A read cut the same way ends without effect.
+       Traffic is not affected.
    * - A write to ``TILE_SIZE`` or ``SLICE_MAP`` while the request of a
        ``COPY`` cut by an APB reset is still open
      - The write gets wait states until the APB side has seen the copy's

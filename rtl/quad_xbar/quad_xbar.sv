@@ -3,9 +3,7 @@ module quad_xbar
   import quad_pkg::*;
 (
   input  logic                       clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                       rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic                       pclk,
   input  logic                       presetn,
   input  logic                       scan_en,
@@ -67,19 +65,18 @@ module quad_xbar
   // RESETS
   logic core_reset_n;
   logic apb_reset_n;
-  logic test_enable;
+  logic apb_core_reset_n;
 
   reset_sync u_reset_sync (
-    .clk          (clk),
-    .pclk         (pclk),
-    .rst_n        (rst_n),
-    .presetn      (presetn),
-    .test_mode    (test_mode),
-    .core_reset_n (core_reset_n),
-    .apb_reset_n  (apb_reset_n)
+    .clk              (clk),
+    .pclk             (pclk),
+    .rst_n            (rst_n),
+    .presetn          (presetn),
+    .test_mode        (test_mode),
+    .core_reset_n     (core_reset_n),
+    .apb_reset_n      (apb_reset_n),
+    .apb_core_reset_n (apb_core_reset_n)
   );
-
-  assign test_enable = scan_en | test_mode;
 
   // RASTER LINKS
   logic [NUM_SOURCES-1:0] raster_busy;
@@ -478,34 +475,33 @@ module quad_xbar
 
   // PASS-THROUGH BUS
   pass_through u_pass_through (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .test_enable (test_enable),
-    .pt_in       (pt_in),
-    .pt_out      (pt_out)
+    .clk    (clk),
+    .pt_in  (pt_in),
+    .pt_out (pt_out)
   );
 
   // REGISTERS
   apb_regs u_apb_regs (
-    .pclk          (pclk),
-    .apb_reset_n   (apb_reset_n),
-    .rst_n         (rst_n),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_paddr     (apb_paddr),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
-    .apb_pslverr   (apb_pslverr),
-    .clk           (clk),
-    .core_reset_n  (core_reset_n),
-    .xbar_idle     (xbar_idle),
-    .slice_idle    (slice_idle),
-    .slice_issued  (slice_issued),
-    .raster_busy   (raster_busy),
-    .cfg_tile_size (cfg_tile_size),
-    .cfg_slice_map (cfg_slice_map)
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .apb_reset_n      (apb_reset_n),
+    .apb_core_reset_n (apb_core_reset_n),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .clk              (clk),
+    .core_reset_n     (core_reset_n),
+    .xbar_idle        (xbar_idle),
+    .slice_idle       (slice_idle),
+    .slice_issued     (slice_issued),
+    .raster_busy      (raster_busy),
+    .cfg_tile_size    (cfg_tile_size),
+    .cfg_slice_map    (cfg_slice_map)
   );
 
   // TOP SCAN CHAINS
