@@ -7,11 +7,17 @@ include flow/flow.mk
 include tb/tb.mk
 include scripts/checks.mk
 include model/model.mk
+include scripts/r5.mk
 
-.PHONY: test help
+.PHONY: test signoff help
 test:
 	scripts/checks.sh
 
+# Every level to GDS, the sign-off command on each, the own checks and the R5 run.
+signoff:
+	scripts/signoff.sh
+
 help:
 	@echo "make test       checks that CI runs"
+	@echo "make signoff    layout, sign-off and own checks of every level (not in CI)"
 	@echo "make model      protocol models (not in CI)"

@@ -27,10 +27,10 @@ run_check() {
 }
 
 # FUNCTION
-# Testbench, design rules and mutants of each level, side by side.
+# Testbench, design rules, mutants and coverage of each level, side by side.
 for level in order_slice xbar quad_xbar; do
   run_check "function_$level" signoff_partial "signoff/$level.toml" \
-    --only lock,design,bench,mutants -j 3 --out "build/signoff/$level.function" &
+    --only lock,design,bench,mutants,coverage -j 3 --out "build/signoff/$level.function" &
 done
 
 # LAYOUT THROUGH PLACEMENT

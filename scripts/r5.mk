@@ -1,0 +1,39 @@
+# SECOND STEPPING ON THE ROUTED BASE
+# Each level's sign-off netlist and parasitics, timed at every mode and corner
+# with the second stepping's hold uncertainty and data transition. R5_VIEWS and
+# R5_PARTITION_VIEWS can name other inputs. R5_LIMIT_PCT is the share of a
+# level's instances that the ECO may add or resize.
+R5_VIEWS           ?= build/signoff
+R5_PARTITION_VIEWS ?= build
+R5_LIMIT_PCT       ?= 3
+R5_TIMER           ?= sta -no_splash -threads $(CHECK_THREADS) -exit
+R5_DIR             := $(CHECK_DIR)/r5
+R5_RUNS            := func-SS func-FF shift-SS shift-FF
+
+# $(1) level, $(2) step: the script's environment.
+r5_env = R5_LEVEL=$(1) R5_STEP=$(2) R5_REPORTS=$(R5_DIR)/$(1) R5_VIEWS=$(R5_VIEWS) \
+  R5_PARTITION_VIEWS=$(R5_PARTITION_VIEWS) R5_LIMIT_PCT=$(R5_LIMIT_PCT) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# ONE MODE AND CORNER
+# $(1) level, $(2) mode, $(3) corner
+define r5_timing
+.PHONY: r5-$(1)-$(2)-$(3)
+r5-$(1)-$(2)-$(3):
+	@mkdir -p $(R5_DIR)/$(1)
+	@$$(call check_run,$(R5_DIR)/$(1)/$(2)-$(3).log,\
+	  $$(call r5_env,$(1),time) R5_MODE=$(2) R5_CORNER=$(3) \
+	  timeout $(CHECK_SECONDS) $$(R5_TIMER) scripts/r5_timing.tcl)
+	@grep -E '^(r5|FAIL)' $(R5_DIR)/$(1)/$(2)-$(3).log
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach run,$(R5_RUNS),\
+  $(eval $(call r5_timing,$(level),$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run)))))))
+
+# ONE LEVEL
+.PHONY: $(addprefix r5-,$(CHECK_LEVELS))
+$(addprefix r5-,$(CHECK_LEVELS)): r5-%: $(addprefix r5-%-,$(R5_RUNS))
+	@$(call check_run,$(R5_DIR)/$*/count.log,$(call r5_env,$*,count) timeout $(CHECK_SECONDS) $(R5_TIMER) scripts/r5_timing.tcl)
+	@cat $(R5_DIR)/$*/count.log
+
+# ALL LEVELS
+.PHONY: r5
+r5: $(addprefix r5-,$(CHECK_LEVELS))
