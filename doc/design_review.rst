@@ -143,3 +143,70 @@ models) gives the sizes and results.
        ``+test=span_hold`` (3000 primitives that avoid a stalled slice 0,
        which fails on the RTL without the hold) and ``+test=span_limit``,
        whose engines keep no span and stall on the crossbar's hold.
+   * - R10
+     - ``rst_n`` is low for 6 ns between two ``pclk`` edges while a
+       ``COPY`` waits on the crossing. The core resets fully, but a plain
+       two-flop synchronizer never samples the pulse, so the access is not
+       ended, the core then waits to see the request low, and
+       ``apb_pready`` stays low for good.
+     - high
+     - The core-reset flag in the ``pclk`` domain comes from a reset
+       synchronizer that ``rst_n`` clears asynchronously, with one pipeline
+       flop behind it, so any pulse is seen at two ``pclk`` edges or more.
+       The waiting access ends with ``apb_pslverr`` and its request is
+       dropped.
+     - ``+test=short_core_reset``, a waiting ``COPY`` and a 6 ns pulse at
+       eight offsets over the ``pclk`` period, which fails on the RTL with
+       the plain synchronizer.
+   * - R11
+     - At power-up the crossing's request flop settles at 1 and the holding
+       registers at random values, since ``presetn`` clears neither. The
+       first core-register access then hangs, or a ``COPY`` after writing
+       only ``TILE_SIZE`` copies a random slice table.
+     - medium
+     - Already so in the RTL: the request and holding registers are reset
+       from the core-reset flag with the shadow registers' defaults, and
+       both resets are asserted at power-up with both clocks running. No
+       change.
+     - ``+test=power_up``, and ``make bench_power_up``, which runs it from
+       random register start states (four seeds in each simulator) and
+       fails with a request flop that has no reset.
+   * - R12
+     - An engine holding 8 credits when ``rst_n`` asserts either sends 8
+       beats that are lost, or keeps them and gets 8 more after the reset,
+       and overflows the skid at the next stall. An engine that leaves reset
+       after the crossbar starts paying credits misses them.
+     - medium
+     - The specification now says that the core reset also resets each
+       engine's link side: it sends nothing while ``rst_n`` is low and
+       clears its count, and it leaves reset by the fourth ``clk`` edge
+       after ``rst_n`` rises. The first credit after reset comes at edge 7,
+       against a bound of not before edge 5. No RTL change.
+     - ``+test=engine_reset``, core resets in mid-traffic with each engine
+       leaving reset at edges 1 to 4, checking the first credit's edge and
+       that no engine holds more credits than skid entries.
+   * - R13
+     - "A marker needs no link credit" can be read as covering the raster
+       link too. An engine at zero credits then sends an empty primitive's
+       marker while every skid entry is taken, and the marker is lost, so
+       the slices wait on that source.
+     - medium
+     - The specification now says that every raster beat, marker-only beats
+       included, takes an engine credit and a skid entry. Only the
+       crossbar's marker-only beats to the slices need no link credit. The
+       RTL already worked so.
+     - A port monitor in the testbench that fails any beat sent without a
+       credit, and ``+test=marker_credit``, an engine at zero credits with an
+       empty primitive to end while a slice's queue is full.
+   * - R14
+     - The pass-through stages were gated on ``pt_in[575]`` as if it were a
+       valid, but the bus has none. With the crossbar idle and new words on
+       ``pt_in`` every cycle, the stages keep old data and words are lost.
+     - high
+     - Both stages are plain flops of all 576 bits, neither gated nor reset,
+       so ``pt_out`` follows ``pt_in`` two ``clk`` edges later in every
+       state of the block. The skid, head-prefetch and macro clocks stay
+       gated.
+     - ``+test=pass_through``, random words in all 576 bits every cycle
+       through a core reset, an APB reset and traffic, which fails on the
+       gated stages.
