@@ -125,10 +125,21 @@ proc check_constraints {stage} {
 # the netlist, as in the platform's own flow.
 proc set_cell_rules {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# HOLD REPAIR
+# The level's hold cells are free for hold repair alone. Other repairs would
+# take them as the smallest buffers, for slew and at the ports, where a real
+# buffer serves better (2,657 such cells on the top after r05's first layout).
+proc repair_hold {args} {
   if {[llength $::hold_cells] > 0} {
     unset_dont_use $::hold_cells
   }
-  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  repair_timing -hold {*}$args
+  if {[llength $::hold_cells] > 0} {
+    set_dont_use $::hold_cells
+  }
 }
 
 # TEST PINS DURING REPAIR

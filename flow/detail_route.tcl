@@ -69,7 +69,7 @@ for {set round 1} {$round <= $post_route_rounds} {incr round} {
   }
   puts "drivers sized up for slew: $sized, buffered: $buffered"
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
-  repair_timing -hold
+  repair_hold
   buffer_bare_inputs
   detailed_placement
   global_route -end_incremental

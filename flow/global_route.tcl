@@ -47,7 +47,7 @@ free_test_pins
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
