@@ -474,8 +474,8 @@ Core reset
   spans six ``clk`` edges. A pulse shorter than a ``pclk`` period still
   resets the core and is still seen by the APB side.
 - The reset reaches the core logic by the fourth ``clk`` edge after ``rst_n``
-  falls, through the top's pipeline flop and the partitions' own reset
-  flops. From then until it ends, ``re<s>_credit`` and ``ds<k>_valid`` are
+  falls, or the fifth when ``rst_n`` falls just before an edge, through the
+  top's pipeline flop and the partitions' own reset flops. From then until it ends, ``re<s>_credit`` and ``ds<k>_valid`` are
   low, no beat on a raster link is accepted, and the active registers and
   ``ISSUED_k`` are at their reset values. The pass-through bus runs on. Before
   that edge the block runs on. A ``ds<k>`` transfer in those cycles is an
@@ -568,12 +568,19 @@ Requests that meet
        three ``pclk`` cycles of the fall of ``rst_n``, and drops its request.
        This holds for an ``rst_n`` pulse shorter than a ``pclk`` cycle too. A
        ``COPY`` cut this way may or may not have loaded the active registers,
-       which the reset returns to their defaults in either case. No write lands
-       after the reset.
+       which the reset returns to their defaults in either case. One access
+       ends otherwise: if its acknowledge is already seen at the flag's first
+       edge, it completes there with ``apb_pslverr`` 0, because the core
+       served it before the reset (a ``COPY`` then loaded the table, and the
+       reset returned it to the defaults). No write lands after the reset.
+       A request raised at the flag's first edge is dropped there, and the
+       core side, which after its reset waits to see the flag rise and fall,
+       never serves it.
    * - A core access in the first cycles after a core reset
      - Until the flag falls it completes with ``apb_pslverr`` 1, and software
        repeats it. After the flag falls it is served normally. The core
-       side acts on a request only after it has seen the request low.
+       side acts on a request only after it has seen the flag rise and fall
+       since its own reset, and then the request low.
    * - An APB reset during a copy
      - The copy completes with the values written before the reset. The
        active registers hold either the old or the new table, never a mix.

@@ -641,7 +641,8 @@ synchronously, and the resets reach them as follows.
      - ``clk``
      - ``rst_n``
      - ``core_reset_n_q``, the top's core logic and each partition's
-       ``rst_n`` port, which the partition captures again in its own flop
+       ``rst_n`` port, which the crossbar captures in one flop of its own and
+       each slice in two
    * - ``u_apb_sync``
      - ``pclk``
      - ``presetn``
@@ -658,8 +659,17 @@ Each synchronizer is a ``reset_sync_2ff``, two flops that ``rst_n`` or
 flop drives only the pipeline flop, and every register of the domain takes its
 reset from that flop, so a raw reset reaches nothing but synchronizer chains.
 ``test_mode`` bypasses all three synchronizers and feeds the raw port to the
-pipeline flop. A reset therefore needs a running clock to act, and it reaches
-the registers one edge of their clock after their synchronizer.
+pipeline flop. A reset therefore needs a running clock to act. It reaches the
+top's registers one edge of their clock after their synchronizer, the
+crossbar's two edges after it and the slices' three.
+
+The core side of the APB crossing waits after its own reset until it has seen
+the APB side's core-reset flag rise and fall, through a two-flop synchronizer
+on ``clk``. The flag is taken up by the APB side one ``pclk`` edge after
+``rst_n`` falls, so a request can still rise at that edge, and a short core
+reset can be over before the request reaches the core side. The flag clears
+that request, so waiting for it keeps the core from serving a request whose
+access the APB side ends with an error.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -55,6 +55,11 @@ from = ["u_apb_regs.ack_q"]
 reason = "four-phase acknowledge from the core side to the APB side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.apb_core_reset_n_q"]
+reason = "the APB side's core-reset flag, which the core side must see rise and fall after its own reset before it serves a request again"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.operation_q", "u_apb_regs.tile_size_q", "u_apb_regs.slice_map_q"]
 reason = "held stable from before the request rises until the acknowledge is seen"

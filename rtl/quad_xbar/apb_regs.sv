@@ -229,9 +229,35 @@ module apb_regs
     .sync_out (request_sync)
   );
 
+  // CORE-RESET FLAG
+  // The pclk side takes up the core reset one pclk edge late, so a request
+  // can still rise at that edge and reach a core side that has already left
+  // a short reset. The core side therefore waits to see the pclk side's flag
+  // rise and fall, which clears any such request, before it serves again.
+  logic flag_clear_sync;
+  logic flag_seen_q;
+  logic flag_done;
+
+  sync_2ff u_flag_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (apb_core_reset_n),
+    .sync_out (flag_clear_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      flag_seen_q <= 1'b0;
+    else if (!flag_clear_sync)
+      flag_seen_q <= 1'b1;
+  end
+
+  assign flag_done = flag_seen_q && flag_clear_sync;
+
   // ACKNOWLEDGE
-  // After a core reset a request is served only once it has been seen low,
-  // so a request raised before the reset is never carried out after it.
+  // After a core reset a request is served only once it has been seen low
+  // after the flag, so a request raised before the reset or at the flag's
+  // first edge is never carried out after it.
   logic armed_q;
   logic copy_operation;
   logic serve;
@@ -244,7 +270,7 @@ module apb_regs
       armed_q <= 1'b0;
       ack_q   <= 1'b0;
     end else if (!request_sync) begin
-      armed_q <= 1'b1;
+      armed_q <= armed_q || flag_done;
       ack_q   <= 1'b0;
     end else if (serve) begin
       ack_q <= 1'b1;
