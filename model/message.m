@@ -5,23 +5,20 @@ const
   SLICES: 2;
   SEQ: 4 * ENGINES;        -- wrapped sequence space, four primitives an engine
   WINDOW: SEQ / 2;         -- reach of older()
-  SPAN: WINDOW - ENGINES;  -- engine span limit, as 2044 is 2048 - 4 at full size
+  SPAN_LIMIT: WINDOW - ENGINES;  -- skid hold, as 2044 is 2048 - 4 at full size
   QUEUE: 2;                -- queue entries and link credits per link
   HEAD: 1;                 -- head-prefetch entries
   SKID: 2;                 -- skid entries and engine credits per engine
-  MAXQ: 2;                 -- quads per primitive
+  MAXQ: 1;                 -- quads per primitive
   PEND: SKID + QUEUE;      -- quads sent and not yet issued per link
 
-  -- Hold engines within SPAN of every slice bound as well. The hardware gets this from
-  -- timing, which this model leaves out; set false to see the race.
-  SPAN_FROM_BOUNDS: true;
+  -- Hold a skid head more than SPAN_LIMIT past the oldest bound. Turning this off also
+  -- turns off the checks on bounds, which mean nothing without the hold.
+  HOLD: true;
 
-  -- The order checks compare wrapped sequences as well, so they mean nothing once the
-  -- span passes WINDOW - ENGINES. Turn them off to run the span one past its limit.
-  CHECK_ORDER: true;
-
-  -- Rumur proves liveness only slowly at this size, so the drain check below stands in.
-  PROVE_LIVENESS: false;
+  -- Stop the engines before the order checks lose track of the live sequences. The
+  -- hold keeps them well inside, so only the runs that break the hold set this.
+  STAY_IN_SPACE: false;
 
 type
   Engine: 0..ENGINES-1;
@@ -64,13 +61,17 @@ var
   skid_count: array [Engine] of 0..SKID;
   skid: array [Engine] of array [0..SKID-1] of Beat;
   link_credit: array [Engine] of array [Slice] of 0..QUEUE;
+  oldest: Seq;                                          -- oldest bound of all slices
 
   -- SLICES
   queue: array [Slice] of array [Engine] of Queue;
 
-  -- Quads sent and not yet issued, in send order. Only the checks read them.
+  -- Quads sent and not yet issued, in send order, and the oldest primitive that is not
+  -- ended or has a quad still to issue. Only the checks read them.
   pending_count: array [Engine] of array [Slice] of 0..PEND;
   pending: array [Engine] of array [Slice] of array [0..PEND-1] of Quad;
+  incomplete: Seq;
+  lapped: array [Engine] of boolean;                    -- prim a whole SEQ past incomplete
 
 -- SEQUENCE ARITHMETIC
 
@@ -92,6 +93,53 @@ end;
 function not_newer(a: Seq; b: Seq): boolean;
 begin
   return a = b | older(a, b);
+end;
+
+-- CHECKED ORDER
+
+-- The live sequences span more than the window, because engines run ahead of the
+-- hold by a skid FIFO, so the checks order them from the oldest incomplete primitive.
+function before(a: Seq; b: Seq): boolean;
+begin
+  return distance(incomplete, a) < distance(incomplete, b);
+end;
+
+function reach(e: Engine): 0..SEQ;
+begin
+  return lapped[e] ? SEQ : distance(incomplete, prim[e]);
+end;
+
+-- ended, with every quad issued
+function complete(p: Seq): boolean;
+var e: Engine;
+begin
+  e := p % ENGINES;
+  if prim[e] = p & !lapped[e] then
+    return false;
+  endif;
+  for k: Slice do
+    for i: 0..PEND-1 do
+      if i < pending_count[e][k] then
+        if pending[e][k][i].seq = p then return false; endif;
+      endif;
+    endfor;
+  endfor;
+  return true;
+end;
+
+procedure advance_incomplete();
+begin
+  for i: 0..SEQ-1 do
+    if complete(incomplete) then
+      incomplete := plus(incomplete, 1);
+      for e: Engine do lapped[e] := false; endfor;
+    endif;
+  endfor;
+end;
+
+function in_space(e: Engine): boolean;
+begin
+  return reach(e) + ENGINES <= SEQ;
 end;
 
 -- ORDERING RULE
@@ -116,6 +164,26 @@ begin
   return b;
 end;
 
+function oldest_of(b: Bounds): Seq;
+var m: Seq;
+begin
+  m := b[0];
+  for u: Engine do
+    if older(b[u], m) then m := b[u]; endif;
+  endfor;
+  return m;
+end;
+
+function oldest_bound(): Seq;
+var m: Seq;
+begin
+  m := oldest_of(bounds(0));
+  for k: Slice do
+    if older(oldest_of(bounds(k)), m) then m := oldest_of(bounds(k)); endif;
+  endfor;
+  return m;
+end;
+
 function eligible(k: Slice; s: Engine; b: Bounds): boolean;
 begin
   if queue[k][s].prefetched = 0 then
@@ -130,18 +198,23 @@ begin
 end;
 
 -- Every rule that changes a slice checks that no bound moved backward and that each
--- bound is at most every quad its engine has in the queue.
+-- bound is at most every quad its engine has in the queue. Without the hold the
+-- sequences of one engine soon span more than the window and fail these checks at
+-- once, so that variant skips them to reach the overtaking between engines.
 procedure check_bounds(k: Slice; before: Bounds);
 var after: Bounds;
 begin
   after := bounds(k);
+  if HOLD & older(oldest_of(after), oldest_of(before)) then
+    error "oldest bound of a slice moved backward";
+  endif;
   for u: Engine do
-    if !not_newer(before[u], after[u]) then
+    if HOLD & !not_newer(before[u], after[u]) then
       error "bound moved backward";
     endif;
     for i: 0..QUEUE-1 do
       if i < queue[k][u].occupancy then
-        if !not_newer(after[u], queue[k][u].entry[i].seq) then
+        if HOLD & !not_newer(after[u], queue[k][u].entry[i].seq) then
           error "bound newer than a quad in its queue";
         endif;
       endif;
@@ -153,13 +226,13 @@ end;
 procedure check_order(k: Slice; s: Engine; seq: Seq);
 begin
   for u: Engine do
-    if u != s & CHECK_ORDER then
-      if !older(seq, prim[u]) then
+    if u != s then
+      if distance(incomplete, seq) >= reach(u) then
         error "quad issued ahead of an unended older primitive";
       endif;
       for i: 0..PEND-1 do
         if i < pending_count[u][k] then
-          if !older(seq, pending[u][k][i].seq) then
+          if !before(seq, pending[u][k][i].seq) then
             error "quad issued ahead of an older quad";
           endif;
         endif;
@@ -169,34 +242,6 @@ begin
 end;
 
 -- ENGINES
-
--- Ending prim[e] must leave it within SPAN of the oldest unissued primitive. That
--- includes every engine's own unended primitive, sent or not.
-function span_ok(e: Engine): boolean;
-var p: Seq;
-begin
-  p := prim[e];
-  for u: Engine do
-    if older(prim[u], p) & distance(prim[u], p) > SPAN then
-      return false;
-    endif;
-    for k: Slice do
-      if SPAN_FROM_BOUNDS then
-        if older(bound(k, u), p) & distance(bound(k, u), p) > SPAN then
-          return false;
-        endif;
-      endif;
-      for i: 0..PEND-1 do
-        if i < pending_count[u][k] then
-          if older(pending[u][k][i].seq, p) & distance(pending[u][k][i].seq, p) > SPAN then
-            return false;
-          endif;
-        endif;
-      endfor;
-    endfor;
-  endfor;
-  return true;
-end;
 
 function quads_sent(e: Engine): 0..MAXQ * SLICES;
 var n: 0..MAXQ * SLICES;
@@ -212,6 +257,9 @@ begin
     error "beat without engine credit";
   endif;
   credits[e] := credits[e] - 1;
+  if lapped[e] then
+    error "sequence space too small for the checks";
+  endif;
   alias b: skid[e][skid_count[e]] do
     b.kind := kind;
     b.seq := prim[e];
@@ -229,8 +277,13 @@ begin
     sent[e][k] := sent[e][k] + 1;
   endif;
   if kind != QUAD then
+    if !in_space(e) then
+      error "sequence space too small for the checks";
+    endif;
     prim[e] := plus(prim[e], ENGINES);
+    lapped[e] := prim[e] = incomplete;
     for j: Slice do sent[e][j] := 0; endfor;
+    advance_incomplete();
   endif;
 end;
 
@@ -280,6 +333,7 @@ begin
     prim[e] := e;
     credits[e] := 0;
     reset_credits[e] := SKID;
+    lapped[e] := false;
     skid_count[e] := 0;
     for i: 0..SKID-1 do empty(skid[e][i]); endfor;
     for k: Slice do
@@ -299,6 +353,8 @@ begin
       undefine queue[k][u].entry;
     endfor;
   endfor;
+  oldest := 0;
+  incomplete := 0;
 end;
 
 -- ENGINE RULES
@@ -307,14 +363,14 @@ end;
 -- of ways to end it.
 ruleset e: Engine; k: Slice do
   rule "engine sends a quad"
-    credits[e] > 0 & quads_sent(e) + 1 < MAXQ
+    credits[e] > 0 & quads_sent(e) + 1 < MAXQ & (!lapped[e] | !STAY_IN_SPACE)
   ==>
   begin
     send(e, QUAD, k);
   end;
 
   rule "engine sends the last quad"
-    credits[e] > 0 & quads_sent(e) < MAXQ & span_ok(e)
+    credits[e] > 0 & quads_sent(e) < MAXQ & (in_space(e) | !STAY_IN_SPACE)
   ==>
   begin
     send(e, LAST, k);
@@ -323,7 +379,7 @@ endruleset;
 
 ruleset e: Engine do
   rule "engine ends an empty primitive"
-    credits[e] > 0 & quads_sent(e) = 0 & span_ok(e)
+    credits[e] > 0 & quads_sent(e) = 0 & (in_space(e) | !STAY_IN_SPACE)
   ==>
   begin
     send(e, MARKER, 0);
@@ -343,13 +399,33 @@ endruleset;
 
 -- CROSSBAR RULES
 
+function may_pop(s: Engine): boolean;
+begin
+  return skid_count[s] > 0
+    & (skid[s][0].kind = MARKER | link_credit[s][skid[s][0].slice] > 0)
+    & (distance(oldest, skid[s][0].seq) <= SPAN_LIMIT | !HOLD);
+end;
+
+-- The slices report their oldest bounds through flops and the crossbar registers the
+-- oldest of them, so the register may lag any number of steps. It loads only the
+-- value of the moment, because an older mix of the slices' values would hold more
+-- beats and allow no pop that this value does not.
+rule "crossbar takes the oldest bound"
+  oldest != oldest_bound()
+==>
+begin
+  if HOLD & older(oldest_bound(), oldest) then
+    error "oldest bound moved backward";
+  endif;
+  oldest := oldest_bound();
+end;
+
 -- A beat popped into the link output flops is written to every queue two cycles later,
 -- the same on every link, so the pop writes the queues at once. Engine and link
 -- credits come back at once too, which only gives the engines more freedom.
 ruleset s: Engine do
   rule "skid pop"
-    skid_count[s] > 0
-    & (skid[s][0].kind = MARKER | link_credit[s][skid[s][0].slice] > 0)
+    may_pop(s)
   ==>
   var head: Beat;
   var marker: Beat;
@@ -435,6 +511,7 @@ ruleset k: Slice; s: Engine do
     link_credit[s][k] := link_credit[s][k] + 1;
 
     check_bounds(k, before);
+    advance_incomplete();
   end;
 endruleset;
 
@@ -448,6 +525,11 @@ invariant "engine credits conserved"
 invariant "link credits conserved"
   forall s: Engine do forall k: Slice do
     link_credit[s][k] + queue[k][s].occupancy = QUEUE
+  endforall endforall;
+
+invariant "oldest bound not newer than a bound"
+  !HOLD | forall k: Slice do forall u: Engine do
+    not_newer(oldest, bound(k, u))
   endforall endforall;
 
 -- DATA
@@ -477,15 +559,17 @@ begin
 end;
 
 -- Draining means engines end what they have open and then send only empty primitives.
--- Those moves are finite while a quad waits, because the span holds them, so if one
--- of them is always enabled while quads remain, every state can drain.
+-- Those moves are finite while a quad waits, because no pop gets more than SPAN_LIMIT
+-- past it and the engines then run out of credit, so if one of them is always enabled
+-- while quads remain, every state can drain.
 function drain_move(): boolean;
 begin
   return exists e: Engine do
-      skid_count[e] > 0 & (skid[e][0].kind = MARKER | link_credit[e][skid[e][0].slice] > 0)
-      | credits[e] > 0 & quads_sent(e) < MAXQ & span_ok(e)
+      may_pop(e)
+      | credits[e] > 0 & quads_sent(e) < MAXQ & (in_space(e) | !STAY_IN_SPACE)
       | reset_credits[e] > 0
     endexists
+    | oldest != oldest_bound()
     | exists k: Slice do exists s: Engine do
         queue[k][s].prefetched < queue[k][s].occupancy & queue[k][s].prefetched < HEAD
         | eligible(k, s, bounds(k))
@@ -496,4 +580,4 @@ invariant "a drain move while quads remain"
   drained() | drain_move();
 
 liveness "every quad can be issued"
-  !PROVE_LIVENESS | drained();
+  drained();

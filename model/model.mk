@@ -40,18 +40,19 @@ endef
 
 model:
 	$(call model_pass,message,message,)
-	$(call model_pass,message_liveness,message,s/^  SKID: 2; /  SKID: 1; /;s/^  PROVE_LIVENESS: false;/  PROVE_LIVENESS: true;/)
+	$(call model_pass,message_two_quads,message,s/^  SKID: 2; /  SKID: 1; /;s/^  MAXQ: 1; /  MAXQ: 2; /)
 	$(call model_pass,slice_pipeline,slice_pipeline,)
 	$(call model_pass,slice_pipeline_head1,slice_pipeline,s/^  HEAD: 2; /  HEAD: 1; /)
 	$(call model_pass,slice_pipeline_three,slice_pipeline,s/^  SOURCES: 2;/  SOURCES: 3;/;s/^  QUEUE: 2; /  QUEUE: 1; /;s/^  HEAD: 2; /  HEAD: 1; /;s/^  MAXQ: 2; /  MAXQ: 1; /)
 
 # VARIANTS
 
-# Each variant takes away one part of the design or of the span rule and must fail.
+# Each variant takes away one part of the design or of the skid hold and must fail.
+# Without a working hold the engines could lap the sequence space, so those variants
+# keep them inside it and look for the failure there.
 model-variants:
 	$(call model_fail,no_floor,slice_pipeline,s/^  FLOOR: true;/  FLOOR: false;/,quad issued ahead)
 	$(call model_fail,bound_from_registers,slice_pipeline,s/^  BOUND_FROM_NEXT: true;/  BOUND_FROM_NEXT: false;/,eligible head is not its own bound)
 	$(call model_fail,refill_lag_two,slice_pipeline,s/^  HEAD: 2; /  HEAD: 1; /;s/^  REFILL_LAG: 3; /  REFILL_LAG: 2; /,floor trails its queue past the refill)
-	$(call model_fail,span_without_open_primitives,slice_pipeline,s/^    if older(prim\[u\], p) & distance(prim\[u\], p) > SPAN then/    if false then/,quad issued ahead|bound below every quad)
-	$(call model_fail,span_past_limit,message,s/^  SPAN: WINDOW - ENGINES; /  SPAN: WINDOW - ENGINES + 1;/;s/^  CHECK_ORDER: true;/  CHECK_ORDER: false;/,a drain move while quads remain)
-	$(call model_fail,untimed_span,message,s/^  SPAN_FROM_BOUNDS: true;/  SPAN_FROM_BOUNDS: false;/,quad issued ahead|bound newer than a quad)
+	$(call model_fail,no_hold,message,s/^  HOLD: true;/  HOLD: false;/;s/^  STAY_IN_SPACE: false;/  STAY_IN_SPACE: true;/,quad issued ahead|a drain move while quads remain)
+	$(call model_fail,hold_past_limit,message,s/^  SPAN_LIMIT: WINDOW - ENGINES; /  SPAN_LIMIT: WINDOW - ENGINES + 1;/;s/^  STAY_IN_SPACE: false;/  STAY_IN_SPACE: true;/,quad issued ahead|a drain move while quads remain|oldest bound (of a slice )?moved backward|oldest bound not newer)

@@ -4,7 +4,7 @@ const
   SOURCES: 2;
   SEQ: 4 * SOURCES;        -- wrapped sequence space, four primitives a source
   WINDOW: SEQ / 2;         -- reach of older()
-  SPAN: WINDOW - SOURCES;  -- engine span limit, as 2044 is 2048 - 4 at full size
+  SPAN_LIMIT: WINDOW - SOURCES;  -- skid hold, as 2044 is 2048 - 4 at full size
   QUEUE: 2;                -- queue entries and link credits per source
   HEAD: 2;                 -- head-prefetch entries
   MAXQ: 2;                 -- quads per primitive
@@ -20,12 +20,6 @@ const
   -- Load the bound flops from next-state values. Loaded from the registers instead,
   -- a bound lags its head by a cycle after each pop.
   BOUND_FROM_NEXT: true;
-
-  -- Hold engines within SPAN of every bound as well. The engines here see an issue in
-  -- the cycle after the pop, sooner than real ones can. With a queue of three that lets
-  -- a floor trail a quad of its own engine by more than the window, so such sizes need
-  -- this set.
-  SPAN_FROM_BOUNDS: false;
 
 type
   Source: 0..SOURCES-1;
@@ -119,38 +113,27 @@ begin
   endif;
 end;
 
--- ENGINES
+-- CROSSBAR
 
--- Ending prim[e] must leave it within SPAN of the oldest unissued primitive: every
--- unended primitive and every quad on its way through the slice.
-function span_ok(e: Source): boolean;
-var p: Seq;
+-- The crossbar holds a beat more than SPAN_LIMIT past the oldest bound of all slices.
+-- That bound is never newer than this slice's, and its lag only holds more, so the
+-- loosest hold is the one against this slice's bound registers.
+function held(e: Source): boolean;
+var oldest: Seq;
 begin
-  p := prim[e];
+  oldest := bound[0];
   for u: Source do
-    if older(prim[u], p) & distance(prim[u], p) > SPAN then
-      return false;
-    endif;
-    if SPAN_FROM_BOUNDS & older(bound[u], p) & distance(bound[u], p) > SPAN then
-      return false;
-    endif;
-    for i := 0 to PEND - 1 do
-      if i < pending_count[u] then
-        if older(pending[u][i].seq, p) & distance(pending[u][i].seq, p) > SPAN then
-          return false;
-        endif;
-      endif;
-    endfor;
+    if older(bound[u], oldest) then oldest := bound[u]; endif;
   endfor;
-  return true;
+  return distance(oldest, prim[e]) > SPAN_LIMIT;
 end;
 
 function may_send(e: Source; kind: Kind): boolean;
 begin
   return kind = IDLE
-    | (kind = QUAD & link_credit[e] > 0 & sent[e] < MAXQ)
-    | (kind = LAST & link_credit[e] > 0 & sent[e] < MAXQ & span_ok(e))
-    | (kind = MARKER & span_ok(e));
+    | (kind = QUAD & link_credit[e] > 0 & sent[e] < MAXQ & !held(e))
+    | (kind = LAST & link_credit[e] > 0 & sent[e] < MAXQ & !held(e))
+    | (kind = MARKER & !held(e));
 end;
 
 function beat_of(choice: 0..CHOICES-1; u: Source): Kind;
@@ -509,7 +492,7 @@ begin
 end;
 
 -- Draining means ready held high and engines ending their primitives with markers.
--- Those ends are finite while a quad waits, because the span holds them, so if one of
+-- Those ends are finite while a quad waits, because the hold stops them, so if one of
 -- these moves is always open while quads remain, every state can drain.
 function drain_move(): boolean;
 begin
@@ -517,7 +500,7 @@ begin
     | exists u: Source do
         input[u].kind != IDLE | read_valid[u] | data_valid[u]
         | occupancy[u] > head_count[u]
-        | span_ok(u)
+        | !held(u)
         | head_count[u] > 0
           & forall v: Source do v = u | older(bound[u], bound[v]) endforall
       endexists;
