@@ -353,16 +353,15 @@ each idle source stays inside the window and the oldest quad becomes eligible
 as shown. With a span of 2045, engine *P* + 1 mod 4 could end *P* + 2045, its
 bound would reach *P* + 2049, ``older(P, P + 2049)`` is false, and the oldest
 quad would never issue while the engines wait for it. The limit is therefore
-tight. The message model drains from every state at the limit and deadlocks
-one sequence past it.
+tight. The message model drains from every state with its skid FIFOs held at
+the limit, and one sequence past it a bound leaves the window.
 
 The span counts the primitive that each engine has open, whether it has sent
 quads or not, because the engine can still send quads of it. If it were left
 out, the other engines could end primitives more than the window beyond it.
 Their quads would then compare as older than the open primitive, which is that
 engine's bound in a slice where its queue is empty, and could issue ahead of
-its quads. The slice pipeline model finds such a case when the open
-primitives are taken out of the span.
+its quads.
 
 The limit also keeps the heads inside the window, but only together with the
 latency of the pipeline. A quad belongs at most to the primitive after its
@@ -390,13 +389,14 @@ for link credit. That quad has not issued and belongs to an older primitive,
 so it holds back the oldest unissued primitive, and the span with it. This
 argument is reasoned and not model-checked.
 
-The message model has no timing, and when it takes the span from the
-primitives and quads alone it finds the race. It therefore also takes the
-span from the slices' bounds, in place of the latency. The slice pipeline
-model keeps the latency inside the slice, with engines that send in the cycle
-after a pop, sooner than real ones, and finds no overtaking at its sizes.
-The edges from the port to the link input flop are in neither model, and the
-testbench covers the marker case at full size with one trace.
+Both models take the limit from the slices' bounds, as the crossbar does. The
+message model has no timing, and its register of the oldest bound lags by any
+number of steps. The slice pipeline model keeps the latency inside the slice
+and holds its engines against the slice's own bound registers, with engines
+that send in the cycle after a pop, sooner than real ones. Neither finds an
+overtaking at its sizes. The edges from the port to the link input flop are
+in neither model, and the testbench covers the marker case at full size with
+one trace.
 
 Pipeline
 ========
@@ -1067,22 +1067,25 @@ Protocol models
 ===============
 
 Two Murphi models check the ordering protocol at small sizes. The message
-model (``model/message.m``) holds the engines, the skid FIFOs, the link
-credits and the slice queues, and any message that a state does not expect is
-an error. The slice pipeline model (``model/slice_pipeline.m``) follows one
-slice cycle by cycle, from the link input flops through the macros, the head
-files and the bound registers to the output buffer, with only the stalls and
-bypasses given in this specification. ``make model`` runs both outside CI. It
-installs the model checker from the Debian package ``rumur`` if needed,
-compiles the generated C with ``-O2 -mcx16`` and runs it on two threads,
-and each run must end within five minutes.
+model (``model/message.m``) holds the engines, the skid FIFOs with their hold,
+the crossbar's register of the oldest bound, the link credits and the slice
+queues, and any message that a state does not expect is an error. The slice
+pipeline model (``model/slice_pipeline.m``) follows one slice cycle by cycle,
+from the link input flops through the macros, the head files and the bound
+registers to the output buffer, with only the stalls and bypasses given in
+this specification. ``make model`` runs both outside CI. It installs the model
+checker from the Debian package ``rumur`` if needed, compiles the generated C
+with ``-O2 -mcx16`` and runs it on two threads, and each run must end within
+five minutes.
 
 Sizes and results
 -----------------
 
 The models scale the sequence space to four primitives an engine (4 x
-engines). The window of ``older`` is half of it, and the span limit is the
-window less the number of engines, as 2044 is 2048 less 4 at full size.
+engines). The window of ``older`` is half of it, and the hold limit is the
+window less the number of engines, as 2044 is 2048 less 4 at full size. With
+two engines the limit is 2, so at most one primitive of each engine past the
+oldest bound passes the hold.
 
 .. list-table::
    :header-rows: 1
@@ -1094,31 +1097,34 @@ window less the number of engines, as 2044 is 2048 less 4 at full size.
      - Time (s)
    * - ``message``
      - 2 engines, 2 slices, queues of 2, skid FIFOs of 2, head files of 1,
-       up to 2 quads a primitive, sequence space 8, span 2
-     - 3,930,864
-     - 168
-   * - ``message_liveness``
-     - as ``message`` with skid FIFOs of 1, and the model checker's liveness
-       check
-     - 704,040
-     - 57
+       one quad a primitive, sequence space 8, hold limit 2, with the model
+       checker's liveness check
+     - 402,986
+     - 43
+   * - ``message_two_quads``
+     - as ``message`` with skid FIFOs of 1 and up to 2 quads a primitive
+     - 981,719
+     - 95
    * - ``slice_pipeline``
      - 2 sources, queues of 2, head files of 2, up to 2 quads a primitive,
        sequence space 8
-     - 2,474,944
-     - 168
+     - 1,385,152
+     - 83
    * - ``slice_pipeline_head1``
      - as ``slice_pipeline`` with head files of 1, so that each pop opens the
        full four-cycle refill gap
-     - 1,283,808
-     - 98
+     - 716,288
+     - 49
    * - ``slice_pipeline_three``
      - 3 sources, queues of 1, head files of 1, one quad a primitive,
        sequence space 12
-     - 786,024
-     - 152
+     - 468,828
+     - 80
 
-All five runs end with "No error found", in about 11 minutes together.
+All five runs end with "No error found", in about six minutes together.
+The message model does not fit skid FIFOs of 2 and primitives of two quads
+into one run (section What the models leave out), so each of its runs takes
+one of them.
 
 What the models check
 ---------------------
@@ -1129,8 +1135,14 @@ What the models check
 - Each issued quad matches the record of what was sent, so no quad is lost or
   duplicated and the quads of a primitive issue in send order.
 - At an issue no other engine still has an older quad in flight or an older
-  primitive not yet ended.
-- No bound moves backward.
+  primitive not yet ended. In the message model the engines run ahead of the
+  hold by up to a skid FIFO, so the live sequences span more than the window.
+  The model therefore orders them from the oldest incomplete primitive, which
+  it keeps beside the state for the checks alone, and a run stops with an
+  error if they would span more than the whole sequence space.
+- No bound moves backward. In the message model neither does the oldest bound
+  of a slice or the crossbar's register of it, and the register is never
+  newer than any bound.
 - No bound is newer than a quad of its source in the slice, which is the
   assertion of R1 in the design review.
 - An unexpected message is an error. These are a beat that is not of the next
@@ -1141,8 +1153,8 @@ What the models check
   and both models check that at most one head is eligible. The runs cover one
   comparison (two sources) and three (three sources).
 - Some move toward draining is open whenever quads remain, which rules out
-  deadlock. The model checker's liveness check confirms this at skid FIFOs
-  of 1.
+  deadlock. In the message model the model checker's liveness check confirms
+  that every state can drain.
 
 Modelling decisions
 -------------------
@@ -1153,43 +1165,60 @@ We made the following decisions in writing the models:
   fixed delay, so a skid pop writes its beats into the queues at once.
   Credits return at once, which only gives the engines more freedom, and
   there is no output buffer.
+- The engines keep no span. In the message model they stop only for want of
+  engine credit, while a held skid head keeps its entry.
+- In the message model the crossbar's register of the oldest bound lags by
+  any number of steps, and when it loads, it takes the oldest bound of that
+  moment. An older mix of the slices' values, as the flops on the way give,
+  holds more beats and allows no pop that this value does not.
 - In the pipeline model the crossbar and the engines are folded into an
-  environment that writes the link input flops directly. Its engines react in
-  the cycle after a pop, sooner than real engines can.
+  environment that writes the link input flops directly. It holds a beat
+  more than the limit past the oldest of the slice's bound registers, which is
+  the loosest hold the rule allows, because the crossbar's register is never
+  newer. Its engines react in the cycle after a pop, sooner than real engines
+  can.
 - The slice of each quad is a free choice, without a slice map.
-- The oldest unissued primitive includes the primitive that each engine has
-  not yet ended, even if it has sent nothing, and a primitive without quads
-  counts as issued once it is ended.
+- For the order checks a primitive is complete once it is ended and its quads
+  have issued. The primitive that each engine has not yet ended is
+  incomplete, even if it has sent nothing.
 - ``floor[u]`` is a don't-care while the head file holds an entry or the
   queue is empty. When a quad is counted at the same edge as an issue that
   empties the queue, the floor takes the counted quad's sequence.
 - Refill requests come from registered state only, and the reads in flight
   count against ``HEAD_DEPTH``.
-- The message model has no timing, so it measures the span from the slices'
-  bounds as well (section Why the span is limited to 2044).
 
 What the models leave out
 -------------------------
 
 - scan, clock gating, the APB unit and the copy
 - resets in the middle of traffic
-- the pass-through bus and the ``stat_*`` outputs
+- the pass-through bus and the status outputs other than the oldest bound
 - data fields other than the sequence and the quad's index
 - the contents of the output buffer, of which only the count is kept
 - four sources in the pipeline model, so the six-comparison form of
   eligibility is not checked
-- queues of three entries, whose run passed 3.6 million states at 300 s,
-  still growing, and was cut
-- the edges from the raster port to the link input flop, and with them the
-  skid backlog argument in section Why the span is limited to 2044
+- skid FIFOs of 2 together with primitives of two quads in the message model,
+  whose run passed 6.4 million states at 300 s, still growing, and was cut
+- a sequence space of 12 in the message model, and with it a hold limit that
+  lets an engine more than one primitive past the oldest bound. Its run, with
+  one quad a primitive, passed 5.2 million states at 300 s and was cut.
+- queues of three entries in the pipeline model, whose run passed 4.8 million
+  states at 300 s, still growing, and was cut
+- the edges from the raster port to the link input flop, and the separate
+  flops of each slice's oldest bound and of the crossbar's register, which
+  the message model folds into one register
 
 Findings
 --------
 
-``make model-variants`` takes one part of the design or of the span rule away
-in each variant, and each variant must fail. All six fail as expected, in
-about two minutes together. Four of them have a trace at full size in
-``tests/cases``, which the testbench replays.
+``make model-variants`` takes one part of the design or of the skid hold away
+in each variant, and each variant must fail. All five fail as expected, in
+about half a minute together. Two of them have a trace at full size in
+``tests/cases``, which the testbench replays. Without a working hold the
+engines could lap the sequence space, so the two variants of the hold stop
+the engines before that and look for the failure inside it. The message
+model also turns its checks on bounds off in ``no_hold``, because the quads
+of one engine then span more than the window at once.
 
 .. list-table::
    :header-rows: 1
@@ -1201,27 +1230,23 @@ about two minutes together. Four of them have a trace at full size in
      - Trace and testbench run
    * - ``no_floor``
      - no floor load on a count into an empty queue
-     - a newer quad overtakes within 8 steps
+     - a newer quad overtakes, in 6 steps
      - ``stale_bound_overtake.txt``, ``stale_bound``
    * - ``bound_from_registers``
      - bounds loaded from the current registers
-     - an eligible head is not its own bound
+     - an eligible head is not its own bound, in 7 steps
      - ``bound_register_lag.txt``, ``head_run``
-   * - ``untimed_span``
-     - message model, span not taken from the slices' bounds
-     - a bound more than the window behind a later quad, in 13 steps
-     - ``marker_race.txt``, ``span_limit``
-   * - ``span_past_limit``
-     - message model, span one sequence past the limit, order checks off
-     - no drain move while quads remain, in 19 steps
-     - ``span_limit_deadlock.txt``, ``span_limit``
-   * - ``span_without_open_primitives``
-     - open primitives left out of the span
-     - a quad issues ahead, or a bound is newer than a quad of its source
-     - none
    * - ``refill_lag_two``
      - head files of 1, floor lag allowed two cycles instead of three
      - a floor trails its queue past the allowed lag
+     - none
+   * - ``no_hold``
+     - message model without the hold
+     - a quad issues ahead of an open primitive, within 11 steps
+     - none
+   * - ``hold_past_limit``
+     - message model, hold one sequence past the limit
+     - the oldest bound of a slice moves backward, within 7 steps
      - none
 
 We take the following from them:
@@ -1230,20 +1255,21 @@ We take the following from them:
 - The bound registers must be loaded from next-state values (section Slice
   state), as ``issue_select`` does. ``bound_register_lag.txt`` sends two
   quads of engine 0 back to back while primitive 1 is open.
-- The span rule keeps order only together with the timing of the pipeline
-  (section Why the span is limited to 2044). ``marker_race.txt`` ends an empty
-  primitive and lets the other engines move on at once.
-- The span limit is tight. ``span_limit_deadlock.txt`` is the legal case at
-  2044, with slice 0 stalled, and must drain.
-- Open primitives must count in the span, and the testbench's span assertion
-  includes them.
+- The hold is needed. In ``no_hold`` engine 1 ends primitives 1 and 3 with
+  quads for one slice and sends quad 5 to the other, while engine 0 has not
+  yet ended primitive 0. There ``bound[0]`` is 0, which is more than the
+  window behind quad 5, so quad 5 issues first. It is the failure of a stalled
+  slice at the model's scale, with the open primitive 0 in place of the
+  waiting quad.
+- The hold limit is tight. In ``hold_past_limit`` the end of primitive 3
+  passes the hold while the oldest bound is 0. In a slice that gets only its
+  marker, ``bound[1]`` becomes 5, more than the window ahead of ``bound[0]``,
+  and the oldest bound of that slice wraps backward.
 - The floor lag of three cycles after a pop (section Why the span is limited
   to 2044) is exact, because the check fails at two.
 
-The assertion of R1 is stronger than order needs. With queues of three, head
-files of 1 and engines that react in the cycle after a pop, a floor can alias
-against a quad of the same engine more than the window ahead, and the
-assertion fails, although no overtaking was found before that run was cut at
-300 s. Real engines would have to end about 512 primitives after the pop to
-get there, so ``fill_bound`` and ``beat_bound`` in ``issue_select`` should
-hold at full size.
+The assertion of R1 rests on the hold. A floor is a bound, and no quad enters
+a slice more than the limit past the oldest bound, so no floor can trail a
+quad of its own source by more than the window, whatever the engines do.
+``fill_bound`` and ``beat_bound`` in ``issue_select`` should therefore hold at
+full size. The models check this only at their sizes.
