@@ -52,9 +52,9 @@ models) gives the sizes and results.
        2044, which must drain) and ``marker_race.txt``. ``+test=span_hold``,
        which holds an early quad in slice 0 while engines with no span rule
        of their own send 3000 primitives that avoid it. The model runs
-       ``message`` and ``message_liveness`` with the engines run to the
-       scaled limit, and the variants ``span_past_limit``,
-       ``span_without_open_primitives`` and ``untimed_span``, which fail.
+       ``message`` and ``message_two_quads`` with the crossbar's hold at the
+       scaled limit and liveness checked, and the variants ``no_hold`` and
+       ``hold_past_limit``, which fail.
    * - R3
      - With a marker as a beat of its own, a primitive of *Q* quads costs
        *Q* + 1 beats, which caps one-quad primitives at 0.5 quads a cycle a
