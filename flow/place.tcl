@@ -49,6 +49,61 @@ proc place_fixed {inst x y} {
   dict lappend taken $y [list $x [expr {$x + $width}]]
 }
 
+# REGISTERS BESIDE THEIR PINS
+# The register that captures a port named in pin_registers, through at most
+# two gates, is fixed a few microns inside the edge, in the row of its pin. Its logic has time to spare,
+# so the placer would leave it near that logic, and the long wire from the pin
+# would then load the partition's neighbour at the top.
+proc capture_register {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    set output [$inst findITerm Y]
+    if {$depth > 1 && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set register [capture_register [$output getNet] [expr {$depth - 1}]]
+      if {$register ne ""} {
+        return $register
+      }
+    }
+  }
+  return ""
+}
+
+if {[info exists pin_registers]} {
+  set edge_gap [expr {round(4.0 * $dbu)}]
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $pin_registers {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set register [capture_register [$bterm getNet] 3]
+    if {$register eq ""} {
+      fail "no register captures [$bterm getName]"
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {[$core yMin] + (([$pin yMin] - [$core yMin]) / $row_step) * $row_step}]
+    if {[$pin xMin] >= [$core xMax]} {
+      set x [expr {[$core xMax] - $edge_gap}]
+    } else {
+      set x [expr {[$core xMin] + $edge_gap}]
+    }
+    place_fixed $register $x $y
+    incr placed
+  }
+  puts "registers placed beside their pins: $placed"
+}
+
 # PASS-THROUGH FLOPS
 # Flop i is placed in channel row (i mod rows), in the column of pin i.
 set pass_flops [dict create]

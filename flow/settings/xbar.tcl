@@ -47,6 +47,7 @@ set scan_exclude {*.stage1_q* *.stage2_q*}
 
 # PLACEMENT
 set place_density 0.6
+set pin_registers {slice?_oldest*}   ;# captured beside the pins, see place.tcl
 
 # PORT BUFFERS
 set input_buffer  BUFx2_ASAP7_75t_R
