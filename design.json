@@ -80,6 +80,7 @@
       "+test=engine_reset",
       "+test=marker_credit",
       "+test=short_core_reset",
+      "+test=reset_copy_race",
       "+test=power_up"
     ],
     "timescale": "1ns/1ps"

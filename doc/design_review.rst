@@ -157,7 +157,14 @@ models) gives the sizes and results.
        dropped.
      - ``+test=short_core_reset``, a waiting ``COPY`` and a 6 ns pulse at
        eight offsets over the ``pclk`` period, which fails on the RTL with
-       the plain synchronizer.
+       the plain synchronizer. ``+test=reset_copy_race``, a ``COPY`` decided
+       at the last ``pclk`` edge before ``rst_n`` falls, at the first edge
+       after it or at the second, with pulses of 0.5 to 8 ns falling at 20
+       offsets over the ``pclk`` period for the first edge and 10 for the
+       others. Once the flag has fallen the active registers must read
+       their defaults, and a later ``COPY`` must be served. It fails on the
+       RTL whose core side, once out of a short reset, serves a request
+       raised at the ``pclk`` edge where the flag rises.
    * - R11
      - At power-up the crossing's request flop settles at 1 and the holding
        registers at random values, since ``presetn`` clears neither. The
