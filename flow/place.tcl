@@ -42,6 +42,9 @@ proc place_fixed {inst x y} {
       }
     }
   }
+  if {$x + $width > [[$row getBBox] xMax]} {
+    fail "no room left in the row at [expr {$y / 1000.0}] for [$inst getName]"
+  }
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
@@ -51,9 +54,9 @@ proc place_fixed {inst x y} {
 
 # REGISTERS BESIDE THEIR PINS
 # The register that captures a port named in pin_registers, through at most
-# two gates, is fixed a few microns inside the edge, in the row of its pin. Its logic has time to spare,
-# so the placer would leave it near that logic, and the long wire from the pin
-# would then load the partition's neighbour at the top.
+# two gates, is fixed 8 um inside the edge in the row of its pin. Its logic
+# has time to spare, so the placer would leave it near that logic, and the
+# long wire from the pin would then load the partition's neighbour at the top.
 proc capture_register {net depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -75,7 +78,7 @@ proc capture_register {net depth} {
 }
 
 if {[info exists pin_registers]} {
-  set edge_gap [expr {round(4.0 * $dbu)}]
+  set edge_gap [expr {round(8.0 * $dbu)}]
   set placed 0
   foreach bterm [$block getBTerms] {
     set matched 0
