@@ -55,22 +55,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,engine_reset",
+      "+test=apb_reset,pass_through",
       "+test=stale_bound",
-      "+test=span_limit",
-      "+test=apb_core_reset",
+      "+test=span_limit,span_hold",
+      "+test=apb_core_reset,short_core_reset,reset_copy_race",
       "+test=copy_apb_reset",
-      "+test=registers",
-      "+test=backpressure",
-      "+test=head_run",
-      "+test=span_hold",
-      "+test=pass_through",
-      "+test=engine_reset",
-      "+test=marker_credit",
-      "+test=short_core_reset",
-      "+test=reset_copy_race",
-      "+test=power_up"
+      "+test=power_up,registers",
+      "+test=backpressure,marker_credit",
+      "+test=head_run"
     ],
     "timescale": "1ns/1ps"
   },

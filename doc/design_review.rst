@@ -4,13 +4,13 @@ Design review
 
 The plan was worked through concrete cases, and it was corrected for each
 fault found. Each row gives the failing case, its severity, the fix and what
-covers it. The testbench runs are named by their plusargs, the RTL
-assertions by their labels, and the runs of the Murphi models
-``model/message.m`` and ``model/slice_pipeline.m`` by their names in ``make
-model`` and ``make model-variants``. A variant takes one part of the
-fix away and must fail. The traces in ``tests/cases`` are written from the
-models' counterexamples at full size, and the specification (section Protocol
-models) gives the sizes and results.
+covers it. The testbench runs are named by their plusargs, the tests that a
+run joins by their own names, the RTL assertions by their labels, and the
+runs of the Murphi models ``model/message.m`` and ``model/slice_pipeline.m``
+by their names in ``make model`` and ``make model-variants``. A variant takes
+one part of the fix away and must fail. The traces in ``tests/cases`` are
+written from the models' counterexamples at full size, and the specification
+(section Protocol models) gives the sizes and results.
 
 .. list-table::
    :header-rows: 1
@@ -46,12 +46,13 @@ models) gives the sizes and results.
      - The span is kept at 2044 or less, with the primitive that each
        engine has open counted even when it has sent nothing. The crossbar
        keeps it (R9).
-     - ``+test=span_limit``, which stalls one depth slice until the
-       crossbar stops the engines at the span limit, with a watchdog on the
-       outputs, and replays ``span_limit_deadlock.txt`` (the legal case at
-       2044, which must drain) and ``marker_race.txt``. ``+test=span_hold``,
-       which holds an early quad in slice 0 while engines with no span rule
-       of their own send 3000 primitives that avoid it. The model runs
+     - ``span_limit`` in ``+test=span_limit,span_hold``, which stalls one
+       depth slice until the crossbar stops the engines at the span limit,
+       with a watchdog on the outputs, and replays
+       ``span_limit_deadlock.txt`` (the legal case at 2044, which must
+       drain) and ``marker_race.txt``. ``span_hold`` in the same run, which
+       holds an early quad in slice 0 while engines with no span rule of
+       their own send 3000 primitives that avoid it. The model runs
        ``message`` and ``message_two_quads`` with the crossbar's hold at the
        scaled limit and liveness checked, and the variants ``no_hold`` and
        ``hold_past_limit``, which fail.
@@ -99,11 +100,13 @@ models) gives the sizes and results.
        after its reset the core side acts on a request only once it has
        seen it low. Writes to ``TILE_SIZE`` and ``SLICE_MAP`` while the flag
        is high also end with ``apb_pslverr``.
-     - ``+test=apb_core_reset``, reads and writes swept over ``pclk``
-       offsets around a core reset, reaching every outcome.
-       ``+test=short_core_reset``, a waiting ``COPY`` and a 6 ns core reset
-       at eight offsets over the ``pclk`` period. ``+test=core_reset``, a
-       core register access in the first cycle after the reset ends.
+     - ``apb_core_reset`` in
+       ``+test=apb_core_reset,short_core_reset,reset_copy_race``, reads and
+       writes swept over ``pclk`` offsets around a core reset, reaching
+       every outcome. ``short_core_reset`` in the same run, a waiting
+       ``COPY`` and a 6 ns core reset at eight offsets over the ``pclk``
+       period. ``core_reset`` in ``+test=core_reset,engine_reset``, a core
+       register access in the first cycle after the reset ends.
    * - R7
      - ``presetn`` during a copy clears the tile table and tile size, so the
        core copies defaults or a mix of old and new bits.
@@ -114,8 +117,8 @@ models) gives the sizes and results.
        open.
      - ``+test=copy_apb_reset``, ``presetn`` swept over core-cycle offsets
        from two ``pclk`` periods before a copy, reaching both the old and
-       the new table. ``+test=apb_reset``, an APB access in the first cycle
-       after the reset ends.
+       the new table. ``apb_reset`` in ``+test=apb_reset,pass_through``, an
+       APB access in the first cycle after the reset ends.
    * - R8
      - The macro Liberty charges 1.345 pJ on each edge of ``rclk`` and
        ``wclk``, about 5.7 mW a macro ungated, against the 1.5 mW that the
@@ -140,9 +143,10 @@ models) gives the sizes and results.
      - The assertions ``span_kept`` and ``head_seq_kept`` in ``ingress``,
        ``oldest_forward`` in ``xbar`` and ``order_slice``, and
        ``single_oldest`` in ``issue_select``, in every testbench run.
-       ``+test=span_hold`` (3000 primitives that avoid a stalled slice 0,
-       which fails on the RTL without the hold) and ``+test=span_limit``,
-       whose engines keep no span and stall on the crossbar's hold.
+       ``span_hold`` in ``+test=span_limit,span_hold`` (3000 primitives that
+       avoid a stalled slice 0, which fails on the RTL without the hold) and
+       ``span_limit`` in the same run, whose engines keep no span and stall
+       on the crossbar's hold.
    * - R10
      - ``rst_n`` is low for 6 ns between two ``pclk`` edges while a
        ``COPY`` waits on the crossing. The core resets fully, but a plain
@@ -155,16 +159,18 @@ models) gives the sizes and results.
        flop behind it, so any pulse is seen at two ``pclk`` edges or more.
        The waiting access ends with ``apb_pslverr`` and its request is
        dropped.
-     - ``+test=short_core_reset``, a waiting ``COPY`` and a 6 ns pulse at
-       eight offsets over the ``pclk`` period, which fails on the RTL with
-       the plain synchronizer. ``+test=reset_copy_race``, a ``COPY`` decided
-       at the last ``pclk`` edge before ``rst_n`` falls, at the first edge
-       after it or at the second, with pulses of 0.5 to 8 ns falling at 20
-       offsets over the ``pclk`` period for the first edge and 10 for the
-       others. Once the flag has fallen the active registers must read
-       their defaults, and a later ``COPY`` must be served. It fails on the
-       RTL whose core side, once out of a short reset, serves a request
-       raised at the ``pclk`` edge where the flag rises.
+     - ``short_core_reset`` in
+       ``+test=apb_core_reset,short_core_reset,reset_copy_race``, a waiting
+       ``COPY`` and a 6 ns pulse at eight offsets over the ``pclk`` period,
+       which fails on the RTL with the plain synchronizer.
+       ``reset_copy_race`` in the same run, a ``COPY`` decided at the last
+       ``pclk`` edge before ``rst_n`` falls, at the first edge after it or
+       at the second, with pulses of 0.5 to 8 ns falling at 20 offsets over
+       the ``pclk`` period for the first edge and 10 for the others. Once
+       the flag has fallen the active registers must read their defaults,
+       and a later ``COPY`` must be served. It fails on the RTL whose core
+       side, once out of a short reset, serves a request raised at the
+       ``pclk`` edge where the flag rises.
    * - R11
      - At power-up the crossing's request flop settles at 1 and the holding
        registers at random values, since ``presetn`` clears neither. The
@@ -175,9 +181,10 @@ models) gives the sizes and results.
        from the core-reset flag with the shadow registers' defaults, and
        both resets are asserted at power-up with both clocks running. No
        change.
-     - ``+test=power_up``, and ``make bench_power_up``, which runs it from
-       random register start states (four seeds in each simulator) and
-       fails with a request flop that has no reset.
+     - ``power_up`` in ``+test=power_up,registers``, and
+       ``make bench_power_up``, which runs it from random register start
+       states (four seeds in each simulator) and fails with a request flop
+       that has no reset.
    * - R12
      - An engine holding 8 credits when ``rst_n`` asserts either sends 8
        beats that are lost, or keeps them and gets 8 more after the reset,
@@ -189,9 +196,10 @@ models) gives the sizes and results.
        clears its count, and it leaves reset by the fourth ``clk`` edge
        after ``rst_n`` rises. The first credit after reset comes at edge 7,
        against a bound of not before edge 5. No RTL change.
-     - ``+test=engine_reset``, core resets in mid-traffic with each engine
-       leaving reset at edges 1 to 4, checking the first credit's edge and
-       that no engine holds more credits than skid entries.
+     - ``engine_reset`` in ``+test=core_reset,engine_reset``, core resets in
+       mid-traffic with each engine leaving reset at edges 1 to 4, checking
+       the first credit's edge and that no engine holds more credits than
+       skid entries.
    * - R13
      - "A marker needs no link credit" can be read as covering the raster
        link too. An engine at zero credits then sends an empty primitive's
@@ -203,8 +211,9 @@ models) gives the sizes and results.
        crossbar's marker-only beats to the slices need no link credit. The
        RTL already worked so.
      - A port monitor in the testbench that fails any beat sent without a
-       credit, and ``+test=marker_credit``, an engine at zero credits with an
-       empty primitive to end while a slice's queue is full.
+       credit, and ``marker_credit`` in
+       ``+test=backpressure,marker_credit``, an engine at zero credits with
+       an empty primitive to end while a slice's queue is full.
    * - R14
      - The pass-through stages were gated on ``pt_in[575]`` as if it were a
        valid, but the bus has none. With the crossbar idle and new words on
@@ -214,6 +223,6 @@ models) gives the sizes and results.
        so ``pt_out`` follows ``pt_in`` two ``clk`` edges later in every
        state of the block. The skid, head-prefetch and macro clocks stay
        gated.
-     - ``+test=pass_through``, random words in all 576 bits every cycle
-       through a core reset, an APB reset and traffic, which fails on the
-       gated stages.
+     - ``pass_through`` in ``+test=apb_reset,pass_through``, random words in
+       all 576 bits every cycle through a core reset, an APB reset and
+       traffic, which fails on the gated stages.
