@@ -937,6 +937,24 @@ tree drives the ``clk`` pin of each partition and is balanced against each
 partition's insertion delay, so that the port registers of neighbouring levels
 share one mean clock arrival.
 
+Output stage of the top
+-----------------------
+
+Every input port of the top has a minimum delay of 0 from the mean register
+arrival, and the top's registers sit behind a tree of about 230 ps at FF
+(350 ps at SS), which it needs to match the partitions' own insertion delay.
+The 5% derates on that tree cost each input about 36 ps of hold delay when its
+register sits at the mean, and with about 1,100 inputs that took 21% of the
+top's cell area in hold cells (run r04), against the 8% limit.
+
+The second pass-through stage drives only output ports, and the bus between
+the stages has setup to spare. Its clock pins are therefore clocked later than
+the rest: after the tree is built, each of its leaf groups gets a delay buffer
+while its latest register is less than 25 ps after the mean at SS. Since the
+mean counts these 576 registers too, the input registers end up before it.
+The sign-off holds every port register within 5% of the period (47 ps) of the
+mean at every corner. Run r05 gives the figures.
+
 Clock gates
 -----------
 
@@ -996,6 +1014,51 @@ The drops of the two levels add, so the static limit of 3% per rail is split:
 
 - 2% inside a partition, with each macro at 1.5 mW
 - 1% on the top grid
+
+The top's drop analysis takes each partition's power from that partition's own
+sign-off run and feeds all of it in at one point of the partition's supply
+pins. The local spreading then decides the top's drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Level
+     - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - order_slice
+     - M5
+     - 0.12
+     - 5.4
+     - straps and supply pins
+   * - xbar
+     - M5
+     - 0.312
+     - 5.4
+     - straps and supply pins, widened for the top's analysis
+   * - quad_xbar
+     - M5
+     - 0.12
+     - 5.4
+     - straps over the channels
+   * - quad_xbar
+     - M6
+     - 0.288
+     - 2.7
+     - over the whole die, onto the partitions' pins
+   * - quad_xbar
+     - M7
+     - 0.544
+     - 5.4
+     - over the whole die, the top supply layer
+
+With M6 at 5.4 um, M7 at 10.8 um and the crossbar's pins 0.12 um wide, the top
+dropped 2.11% on VDD at the crossbar (run r04). We compared grids on the top's
+grid stage with the partitions at their own sign-off power: doubling the M6
+and M7 density brought the crossbar to 1.36%, and widening its pins then to
+0.69%. Wider top straps gained less than denser ones.
 
 The macro clocks are gated because the Liberty charges 1.345 pJ on each edge
 of ``rclk`` and ``wclk``, so an ungated macro draws about 5.7 mW at 1.06 GHz,

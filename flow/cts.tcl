@@ -4,6 +4,7 @@ load_checkpoint 6_detail_place 7_cts {slow fast}
 set_cell_rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
 # PORT BUFFERS
 # Every switching port meets a buffer, so that the views show the same port
@@ -27,6 +28,45 @@ buffer_ports -outputs -buffer_cell $output_buffer
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
+
+# The input buffers stay beside their pins. An input that placement repair
+# already served from a slew buffer far inside has none there, and the long
+# wire from its pin would load the neighbour at the top through the views, so
+# it gets a buffer at the pin. Repair could take a buffer out again, so the
+# input buffers are dont_touch. Output buffers stay free, so that repair can
+# size them for their load.
+set near [expr {round(3.0 * $dbu)}]
+set pin_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"
+      || [is_clock_port [$bterm getName]] || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set served 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set cell [lindex [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]] 0]
+    if {[llength [$net getITerms]] == 1 && [get_property $cell is_buffer]
+        && abs($x - $pin_x) + abs($y - $pin_y) <= $near} {
+      set served 1
+    }
+  }
+  if {!$served} {
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell $input_buffer -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name input_pin -net_name input_pin
+    incr pin_buffers
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
+}
+puts "input buffers added at their pins: $pin_buffers"
 detailed_placement
 
 # MACRO CLOCK GATES
@@ -172,18 +212,15 @@ puts $report [format "%-60s %8.1f %8.1f" "mean register arrival" $mean_fast [mea
 close $report
 
 # LATE PORT REGISTERS
-# The registers named in late_port_registers are clocked late_port_offset
-# after the mean register arrival at the slow corner, through delay buffers
-# ahead of their clock pins. The mean moves with them, so the other port
-# registers, which capture the inputs, end up before it and need less hold
-# delay behind their ports. Every port register must stay within 5% of the
-# period of the mean.
-proc mean_pin_arrival {pins corner} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival $pin $corner]}]
-  }
-  expr {$total / [llength $pins]}
+# The registers named in late_port_registers are clocked after the mean
+# register arrival at the slow corner, through delay buffers ahead of their
+# clock pins: each leaf group gets another buffer while its latest register
+# is under late_port_offset after the mean. The mean moves with them, so the
+# other port registers, which capture the inputs, end up before it and need
+# less hold delay behind their ports. Every port register must stay within 5%
+# of the period of the mean.
+proc pin_arrivals {pins corner} {
+  lmap pin $pins {clock_arrival $pin $corner}
 }
 
 set late_buffers 0
@@ -206,26 +243,32 @@ if {[info exists late_port_registers]} {
     }
   }
   for {set round 0} {$round < 8} {incr round} {
-    set lag [expr {[mean_pin_arrival $late_pins slow] - [mean_clock_arrival clk slow]}]
-    if {$lag >= $late_port_offset} {
-      break
-    }
+    set mean [mean_clock_arrival clk slow]
     set groups [dict create]
     foreach pin $late_pins {
       dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
     }
+    set added 0
     dict for {net pins} $groups {
-      insert_buffer -buffer_cell $late_port_cell -load_pins [get_pins $pins] \
-        -buffer_name late_port_clock -net_name late_port_clock
-      incr late_buffers
+      if {[tcl::mathfunc::max {*}[pin_arrivals $pins slow]] - $mean < $late_port_offset} {
+        insert_buffer -buffer_cell $late_port_cell -load_pins [get_pins $pins] \
+          -buffer_name late_port_clock -net_name late_port_clock
+        incr added
+      }
     }
+    if {$added == 0} {
+      break
+    }
+    incr late_buffers $added
     estimate_parasitics -placement
   }
   foreach inst $kept {
     $inst setDoNotTouch 1
   }
-  puts [format "late port registers: %d delay buffers, %.1f ps after the mean at the slow corner" \
-    $late_buffers [expr {[mean_pin_arrival $late_pins slow] - [mean_clock_arrival clk slow]}]]
+  set mean [mean_clock_arrival clk slow]
+  set lags [lmap arrival [pin_arrivals $late_pins slow] {expr {$arrival - $mean}}]
+  puts [format "late port registers: %d delay buffers, %.1f to %.1f ps after the mean at the slow corner" \
+    $late_buffers [tcl::mathfunc::min {*}$lags] [tcl::mathfunc::max {*}$lags]]
 }
 
 # The macro branch and the late port branches are kept from repair, which

@@ -85,10 +85,12 @@ set clock_cluster_diameter 10
 
 # The output stage of the pass-through bus is clocked after the mean, so that
 # the input registers sit before it. Hold at the outputs gains and the bus has
-# setup to spare. The sign-off allows 5% of the period (47 ps) from the mean,
-# and an offset of 36 ps here left one register at 46.9 ps after extraction.
+# setup to spare. The sign-off allows 5% of the period (47 ps) from the mean.
+# The offset applies to each leaf group's latest register, and a group can
+# pass it by one buffer's delay, about 20 ps. With the mean lag set to 30 ps
+# one register ended 56 ps after the mean once extracted.
 set late_port_registers {u_pass_through.stage2_data_q*}
-set late_port_offset    30
+set late_port_offset    25
 set late_port_cell      BUFx4_ASAP7_75t_SL
 
 # REPAIR
