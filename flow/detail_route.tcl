@@ -61,6 +61,29 @@ for {set round 1} {$round <= $post_route_rounds} {incr round} {
       # The macro clock branch is dont_touch, which replace_cell refuses.
       if {$next ne $drive && ![catch {replace_cell [get_cells $name] ${family}${next}_$suffix}]} {
         incr sized
+      } elseif {$next eq $drive} {
+        # At the top of its ladder the driver is no help against the wire, so
+        # a buffer goes to the middle of the net's route guides, which follow
+        # a detour round a macro. Legalization moves it off the macro.
+        set net [get_nets -of_objects [get_pins $driver]]
+        set guides [[[ord::get_db_block] findNet [get_full_name $net]] getGuides]
+        if {[llength $guides] > 0} {
+          set box [[lindex $guides 0] getBox]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+          foreach guide $guides {
+            set box [$guide getBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+          }
+          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+          set middle [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+          if {![catch {insert_buffer -buffer_cell $slew_buffer -net $net -location $middle \
+                         -buffer_name slew_buffer -net_name slew_buffer}]} {
+            incr buffered
+          }
+        }
       }
     } elseif {![catch {insert_buffer -buffer_cell $slew_buffer -net [get_nets -of_objects [get_pins $driver]] \
                  -buffer_name slew_buffer -net_name slew_buffer}]} {
