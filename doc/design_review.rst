@@ -76,8 +76,10 @@ written from the models' counterexamples at full size, and the specification
        into them. The write path pays in setup, where it has about 500 ps,
        and the read path gains.
      - Fast-corner hold at the macro pins after clock tree synthesis, and
-       the hold-buffer share in the placement check. This run comes with the
-       clock tree and sign-off and has not been made.
+       the hold-buffer share. In run r05 the macro clock pins of a slice
+       arrive 26 to 31 ps before the mean register arrival at FF, the
+       slice's worst hold path at sign-off is not at a macro, and hold
+       cells take 3.89% of its cell area.
    * - R5
      - With the clock tree frozen, about 576 macro inputs a slice fail at
        10 ps of hold uncertainty against an ECO cap of 570 instances, and
@@ -88,9 +90,9 @@ written from the models' counterexamples at full size, and the specification
        reach. The macro offset covers 10 ps, the repeaters are sized for
        80 ps, and the base flow repairs slew toward 80 ps and hold with 5 ps
        of extra margin where cheap.
-     - The routed base timed with the second stepping's figures, with the
-       failures of each level counted against 3% of its instances. This run
-       comes with the clock tree and sign-off and has not been made.
+     - ``make r5``: the routed base timed with the second stepping's
+       figures, with the failures of each level counted against 3% of its
+       instances (run r05).
    * - R6
      - A status read waiting on the crossing when the synchronized core
        reset flag rises never completes, and the stalled processor cannot
@@ -127,8 +129,9 @@ written from the models' counterexamples at full size, and the specification
      - ``wclk`` and ``rclk`` gated by their enables through ``clock_gate``,
        with the gate's delay counted in the R4 offset.
      - Sign-off power on the sustained workload and static drop at that
-       power. This run comes with the clock tree and sign-off and has not
-       been made.
+       power. In run r05 a slice's eight macros draw 24.0 mW on the workload
+       (3.0 mW each with their data pins, twice the plan's figure), and the
+       slice's drop is 0.41% at that power, against its 2%.
    * - R9
      - Engines cannot keep the span, since their only feedback is the skid
        credit. With ``ds0_ready`` low and slice 0 holding quad 8, the engines

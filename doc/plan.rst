@@ -798,7 +798,7 @@ the east edge beside it.
      - 2,908 um2
      - none
      - 50%
-     - 33.0 x 252.2 um (8,334 um2)
+     - 36.9 x 252.2 um (9,314 um2)
    * - quad_xbar
      - 671 um2
      - the partitions
@@ -812,15 +812,19 @@ from the measured cell area at these targets, not from the estimated areas.
 The scan flops (``SDFHx1``, 0.073 um2 larger than the synthesized flop) add
 about 300 um2 to a slice and 520 um2 to the crossbar, which gives 2,172 um2 and 3,429 um2 of standard cells. At 52% a slice core holds
 4,961 um2, and less the macros (2,247 um2) and the scan netlist 542 um2 remain
-for taps, buffers and clock tree. At 50% the crossbar core holds 4,167 um2,
-and 738 um2 remain. The floorplan check holds the placed design within 4
-points of each target.
+for taps, buffers and clock tree. The crossbar was first sized the same way,
+to a 33.0 um wide core that held 4,167 um2 at 50%. After the span hold,
+repair and clock tree it carried 4,697 um2 of cells when routed (run r05),
+56.4%. Its core is therefore 36.9 um wide, which holds 4,657 um2 at 50%, and
+the strip grew into the west channel so that its east edge and the link
+channel stayed in place. The floorplan check holds the placed design within 4
+points of each target, and run r05 checks the routed one too.
 
 Channels
 --------
 
-Across the die, 217.7 um less the crossbar's 34.1 um and a slice's 166.2 um
-leaves 17.4 um. The west channel (10.8 um) holds the raster link flops, the
+Across the die, 217.7 um less the crossbar's 38.0 um and a slice's 166.2 um
+leaves 13.5 um. The west channel (6.9 um) holds the raster link flops, the
 link channel between the crossbar and the slices is 4.3 um wide, and 2.3 um
 remain at the east edge. Down the die, 272.2 um less four slices of 58.9 um
 leaves 36.7 um for five horizontal channels:
@@ -1228,6 +1232,42 @@ added to reach a size.
 The span hold came after this choice. At a depth of 6 it brings a slice to
 12,066 cells (4,154 registers) and the crossbar to 16,513 cells (7,256
 registers), 1,067 cells more in all.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 32bddfb, the last commit that changes ``rtl/``.
+It carries the span hold and the reset structure that the second design
+review asked for (rows R9 to R14 of the design review). A later change to the
+RTL needs a reason from a report, a review or a failing test, named in its
+commit. The outline of each level at freeze, with utilization measured on the
+routed layout of run r05:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 18 22
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization (target)
+     - Note
+   * - order_slice
+     - 166.212 x 58.86
+     - 165.132 x 57.78
+     - 53.1% (52%)
+     - eight macros in one row along the north edge
+   * - xbar
+     - 38.016 x 253.26
+     - 36.936 x 252.18
+     - 50.3% (50%)
+     - a strip along the west side
+   * - quad_xbar
+     - 217.728 x 272.16 (1.25:1)
+     - channels only
+     - channels at most 10.8 um (12 um)
+     - west 6.9, link 4.3, east 2.3, north 8.1, between slices 5.9, south
+       10.8 um
 
 Protocol models
 ===============

@@ -13,14 +13,17 @@ set slice_core_margin 0.54
 set slice_die_size    {166.212 58.86}
 
 # XBAR OUTLINE
-set xbar_core_size   {33.048 252.18}    ;# 612 sites by 934 rows
+# Sized for 50% after routing: 4,697 um2 of cells in r05 filled the first
+# 33.0 um core to 56.4%. The strip grew west into the raster channel, so
+# its east edge and the link channel stay where they were.
+set xbar_core_size   {36.936 252.18}    ;# 684 sites by 934 rows
 set xbar_core_margin 0.54
-set xbar_die_size    {34.128 253.26}
+set xbar_die_size    {38.016 253.26}
 
 # PARTITIONS IN QUAD_XBAR
 set top_die_size     {217.728 272.16}
 set top_core_margin  2.16
-set xbar_origin      {10.8 10.8}
+set xbar_origin      {6.912 10.8}
 set slice_column_x   49.248
 set slice_pitch      64.8
 set slice_count      4
