@@ -146,7 +146,16 @@ written from the models' counterexamples at full size, and the specification
        ``span_hold`` in ``+test=span_limit,span_hold`` (3000 primitives that
        avoid a stalled slice 0, which fails on the RTL without the hold) and
        ``span_limit`` in the same run, whose engines keep no span and stall
-       on the crossbar's hold.
+       on the crossbar's hold. ``span_limit`` also holds *G* at sequence
+       2047 as a quad in a stalled slice and at sequence 0 as a primitive
+       that its engine has not started. Each engine must then have sent
+       exactly ``SKID_DEPTH`` beats past the limit and hold no credit, so a
+       beat let go past the limit or held inside it fails, and ``STATUS``
+       must show the crossbar busy with the slices idle.
+       ``span_hold`` ends with skid heads that wait on link credit 2041 to
+       2044 past *G* and must leave once their slice runs again. The full
+       queues of ``+test=head_run`` make skid heads wait on link credit at
+       sequences with four patterns of bits 2 to 11.
    * - R10
      - ``rst_n`` is low for 6 ns between two ``pclk`` edges while a
        ``COPY`` waits on the crossing. The core resets fully, but a plain
