@@ -208,7 +208,10 @@ written from the models' counterexamples at full size, and the specification
      - ``engine_reset`` in ``+test=core_reset,engine_reset``, core resets in
        mid-traffic with each engine leaving reset at edges 1 to 4, checking
        the first credit's edge and that no engine holds more credits than
-       skid entries.
+       skid entries. Each round ends with a core reset for which every
+       engine has its next primitives queued, so that it sends from its
+       first credit on, and once idle every engine must hold exactly
+       ``SKID_DEPTH`` credits.
    * - R13
      - "A marker needs no link credit" can be read as covering the raster
        link too. An engine at zero credits then sends an empty primitive's
