@@ -149,7 +149,16 @@ written from the models' counterexamples at full size, and the specification
        ``span_hold`` in ``+test=span_limit,span_hold`` (3000 primitives that
        avoid a stalled slice 0, which fails on the RTL without the hold) and
        ``span_limit`` in the same run, whose engines keep no span and stall
-       on the crossbar's hold.
+       on the crossbar's hold. ``span_limit`` also holds *G* at sequence
+       2047 as a quad in a stalled slice and at sequence 0 as a primitive
+       that its engine has not started. Each engine must then have sent
+       exactly ``SKID_DEPTH`` beats past the limit and hold no credit, so a
+       beat let go past the limit or held inside it fails, and ``STATUS``
+       must show the crossbar busy with the slices idle.
+       ``span_hold`` ends with skid heads that wait on link credit 2041 to
+       2044 past *G* and must leave once their slice runs again. The full
+       queues of ``+test=head_run`` make skid heads wait on link credit at
+       sequences with four patterns of bits 2 to 11.
    * - R10
      - ``rst_n`` is low for 6 ns between two ``pclk`` edges while a
        ``COPY`` waits on the crossing. The core resets fully, but a plain
@@ -202,7 +211,10 @@ written from the models' counterexamples at full size, and the specification
      - ``engine_reset`` in ``+test=core_reset,engine_reset``, core resets in
        mid-traffic with each engine leaving reset at edges 1 to 4, checking
        the first credit's edge and that no engine holds more credits than
-       skid entries.
+       skid entries. Each round ends with a core reset for which every
+       engine has its next primitives queued, so that it sends from its
+       first credit on, and once idle every engine must hold exactly
+       ``SKID_DEPTH`` credits.
    * - R13
      - "A marker needs no link credit" can be read as covering the raster
        link too. An engine at zero credits then sends an empty primitive's
