@@ -215,7 +215,8 @@ close $report
 # The registers named in late_port_registers are clocked after the mean
 # register arrival at the slow corner, through delay buffers ahead of their
 # clock pins: each leaf group gets another buffer while its latest register
-# is under late_port_offset after the mean. The mean moves with them, so the
+# is under late_port_offset after the mean, and no group goes past
+# late_port_cap. The mean moves with them, so the
 # other port registers, which capture the inputs, end up before it and need
 # less hold delay behind their ports. Every port register must stay within 5%
 # of the period of the mean.
@@ -250,9 +251,31 @@ if {[info exists late_port_registers]} {
     }
     set added 0
     dict for {net pins} $groups {
-      if {[tcl::mathfunc::max {*}[pin_arrivals $pins slow]] - $mean < $late_port_offset} {
-        insert_buffer -buffer_cell $late_port_cell -load_pins [get_pins $pins] \
-          -buffer_name late_port_clock -net_name late_port_clock
+      if {[tcl::mathfunc::max {*}[pin_arrivals $pins slow]] - $mean >= $late_port_offset} {
+        continue
+      }
+      set created [insert_buffer -buffer_cell [lindex $late_port_cells 0] -load_pins [get_pins $pins] \
+        -buffer_name late_port_clock -net_name late_port_clock]
+      if {[catch {get_full_name $created} buffer]} {
+        set buffer [$created getName]
+      }
+      if {$buffer eq ""} {
+        fail "insert_buffer named no buffer for $net"
+      }
+      estimate_parasitics -placement
+      # A buffer that takes the group past the cap is swapped for a faster
+      # one, and taken out again if even the fastest does.
+      foreach faster [lrange $late_port_cells 1 end] {
+        if {[tcl::mathfunc::max {*}[pin_arrivals $pins slow]] - $mean <= $late_port_cap} {
+          break
+        }
+        replace_cell [get_cells $buffer] $faster
+        estimate_parasitics -placement
+      }
+      if {[tcl::mathfunc::max {*}[pin_arrivals $pins slow]] - $mean > $late_port_cap} {
+        remove_buffers [get_cells $buffer]
+        estimate_parasitics -placement
+      } else {
         incr added
       }
     }
@@ -260,7 +283,6 @@ if {[info exists late_port_registers]} {
       break
     }
     incr late_buffers $added
-    estimate_parasitics -placement
   }
   foreach inst $kept {
     $inst setDoNotTouch 1

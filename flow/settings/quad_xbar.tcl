@@ -86,12 +86,14 @@ set clock_cluster_diameter 10
 # The output stage of the pass-through bus is clocked after the mean, so that
 # the input registers sit before it. Hold at the outputs gains and the bus has
 # setup to spare. The sign-off allows 5% of the period (47 ps) from the mean.
-# The offset applies to each leaf group's latest register, and a group can
-# pass it by one buffer's delay, about 20 ps. With the mean lag set to 30 ps
-# one register ended 56 ps after the mean once extracted.
+# The offset applies to each leaf group's latest register. Extraction later
+# reads up to 6 ps more than this estimate (44.8 ps here became 50.5 ps), so
+# no group goes past the cap, and buffers from slow to fast land each group
+# between the two. Every picosecond of lag saves hold cells at the inputs.
 set late_port_registers {u_pass_through.stage2_data_q*}
-set late_port_offset    25
-set late_port_cell      BUFx4_ASAP7_75t_SL
+set late_port_offset    34
+set late_port_cap       39
+set late_port_cells     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # REPAIR
 # Slew is repaired toward 80 ps for the second stepping's figures. The port
