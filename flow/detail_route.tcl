@@ -42,6 +42,9 @@ proc limits_met {} {
 # The rounds aim below the slew limit, since sign-off extracts the wires
 # afresh and reads a few picoseconds more on the longest of them.
 set_max_transition $post_route_slew [current_design]
+if {![info exists post_route_hold_margin]} {
+  set post_route_hold_margin 0
+}
 for {set round 1} {$round <= $post_route_rounds} {incr round} {
   extract_for_timing 9_detail_route
   if {[limits_met]} {
@@ -92,7 +95,7 @@ for {set round 1} {$round <= $post_route_rounds} {incr round} {
   }
   puts "drivers sized up for slew: $sized, buffered: $buffered"
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
-  repair_hold
+  repair_hold -hold_margin $post_route_hold_margin
   buffer_bare_inputs
   detailed_placement
   global_route -end_incremental
