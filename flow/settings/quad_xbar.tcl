@@ -106,9 +106,10 @@ set late_port_cells     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t
 set slew_margin  33
 set setup_margin 0
 set hold_margin  -0.01
-# After routing, repair aims 2 ps above 0: sign-off extracts the wires afresh
-# and read -0.53 ps on a scan input that the flow had met.
-set post_route_hold_margin 2
+# After routing, repair aims at 0. A margin of 1 ps there added 884 hold
+# cells (10.01% of cell area), so the one end that sign-off reads below 0
+# (-0.53 ps) is left to the ECO.
+set post_route_hold_margin 0
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
