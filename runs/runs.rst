@@ -98,6 +98,39 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - 12,910
      - top cells only
+   * - r05
+     - c8533a6
+     - order_slice
+     - sign-off (PASS)
+     - +34.8
+     - 0
+     - +8.8
+     - none
+     - 0
+     - 18,889
+     - 2,767.9
+   * - r05
+     - c8533a6
+     - xbar
+     - sign-off (PASS)
+     - +46.2
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 27,352
+     - 4,612.5
+   * - r05
+     - c8533a6
+     - quad_xbar
+     - sign-off (OPEN: one hold end)
+     - +57.4
+     - 0
+     - -0.53
+     - none
+     - 0
+     - 13,988
+     - 1,717.8 top cells only
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -105,3 +138,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r02_bench_mutants.rst: the testbench and mutants on the first RTL
 - r03_placement.rst: every level through detailed placement
 - r04_signoff.rst: every level routed and signed off whole
+- r05_signoff.rst: the second review's fixes, and sign-off of every level

@@ -1,27 +1,41 @@
 name,figure,value
 order_slice,bench_slice_quads_per_cycle,1
-order_slice,cell_area_um2,2737.58
+order_slice,cell_area_um2,2767.91
 order_slice,core_area_um2,9541.33
 order_slice,die_area_um2,9783.24
 order_slice,excepted_endpoints,0
 order_slice,exceptions,2
-order_slice,hold_slack_ns,0.009673
+order_slice,hold_slack_ns,0.008805
 order_slice,period_ns,0.943
-order_slice,power_mw,29.8648
-order_slice,setup_slack_ns,0.016424
-order_slice,synth_cells,11974
-order_slice,timed_endpoints,18220
-order_slice,wire_length_um,176153
+order_slice,power_mw,29.993
+order_slice,setup_slack_ns,0.03484
+order_slice,synth_cells,12058
+order_slice,timed_endpoints,18340
+order_slice,wire_length_um,182075
+quad_xbar,bench_slice_quads_per_cycle,1
+quad_xbar,cell_area_um2,1717.8
+quad_xbar,core_area_um2,57159.2
+quad_xbar,die_area_um2,59256.9
+quad_xbar,excepted_endpoints,584
+quad_xbar,exceptions,10
+quad_xbar,hold_slack_ns,-0.000529
+quad_xbar,max_delays_ns,10.943
+quad_xbar,period_ns,0.943
+quad_xbar,power_mw,148.595
+quad_xbar,setup_slack_ns,0.057411
+quad_xbar,synth_cells,4097
+quad_xbar,timed_endpoints,15237
+quad_xbar,wire_length_um,295492
 xbar,bench_slice_quads_per_cycle,1
-xbar,cell_area_um2,4382.21
-xbar,core_area_um2,8334.04
-xbar,die_area_um2,8643.26
+xbar,cell_area_um2,4612.46
+xbar,core_area_um2,9314.52
+xbar,die_area_um2,9627.93
 xbar,excepted_endpoints,0
 xbar,exceptions,2
-xbar,hold_slack_ns,0.008132
+xbar,hold_slack_ns,0.008121
 xbar,period_ns,0.943
-xbar,power_mw,14.8427
-xbar,setup_slack_ns,0.097211
-xbar,synth_cells,15782
-xbar,timed_endpoints,32818
-xbar,wire_length_um,218455
+xbar,power_mw,14.9884
+xbar,setup_slack_ns,0.046171
+xbar,synth_cells,16513
+xbar,timed_endpoints,33266
+xbar,wire_length_um,230768

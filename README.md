@@ -10,72 +10,78 @@ registers and the reset synchronizers. The specification is doc/plan.rst, the
 ports and registers are in doc/interface.rst, and doc/integration.rst has the
 notes for chip integration.
 
-![quad_xbar routed (run r04): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels](runs/pictures/r04_quad_xbar_routed.png)
+![quad_xbar routed (run r05): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels](runs/pictures/r05_quad_xbar_routed.png)
 
 ## Targets and results
 
-Figures come from commit f62547b (layout and sign-off, run r04) and the
-earlier runs named; runs/runs.rst has the table of runs and a record of each.
-`order_slice` and `xbar` are signed off (SIGNOFF PASS); `quad_xbar` is not.
+Figures come from commit c8533a6 (run r05: every level rebuilt with `make
+layout` and signed off whole by `make signoff`) and the earlier runs named;
+runs/runs.rst has the table of runs and a record of each. `order_slice` and `xbar` are signed off (SIGNOFF PASS); `quad_xbar` is not: one hold end misses by 0.53 ps at FF and stands in signoff/pending for the ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +16.4 ps (slice), +97.2 ps (xbar), +107.5 ps (top, timed with the partitions' views) | r04 |
-| Hold at FF, 5 ps uncertainty | slack >= 0 | +9.7 ps, +8.1 ps, +14.1 ps | r04 |
-| Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 (10,000 quads in 10,000 cycles per slice) | r02 |
+| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +34.8 ps (slice), +46.2 ps (xbar), +57.4 ps (top, timed with the partitions' views) | r05 |
+| Hold at FF, 5 ps uncertainty | slack >= 0 | +8.8 ps, +8.1 ps, -0.53 ps at one end (open) | r05 |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup met at SS and FF in both modes (worst +46.2 ps, func SS); hold -0.2 ps at FF in both modes at the same top input end (open), +26.8 ps at SS | r05 |
+| Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 (10,000 quads in 10,000 cycles per slice) | r05 |
 | Port-to-queue write | at most 7 cycles | 6 cycles (RTL, held by assertions) | r02 |
 | Credit return | at most 4 cycles | 3 edges (RTL) | r02 |
-| Select and pop | one cycle | one cycle; the slice's worst path, met | r03, r04 |
-| Cells placed, all levels | about 108,000 | 114,070 after routing (4 x 18,795 + 25,980 + 12,910, taps and fill excluded) | r04 |
+| Select and pop | one cycle | one cycle; the slice's worst path, met | r03, r05 |
+| Cells placed, all levels | about 108,000 | 116,896 after routing (4 x 18,889 + 27,352 + 13,988, taps and fill excluded) | r05 |
 | Outline | 1.25:1, long side north-south | 217.728 x 272.160 um (1.25:1) | r03 |
-| Utilization | slice 52%, crossbar 50% | 53%, 53% after routing | r04 |
-| Top channels | at most 12 um | widest 10.80 um | r04 |
-| SLVT share | at most 35% of cells | 4.6%, 4.3%, 3.3% | r04 |
-| Hold buffers | under 8% of cell area | 3.79%, 2.40%, 21.39% (top: open) | r04 |
-| Data max transition | 120 ps | met at every level (sign-off electrical) | r04 |
-| Static IR drop | 2% in a partition, 1% on the top grid | partitions pass; top 2.11% VDD, 1.77% VSS (open) | r04 |
-| Layers | partitions M1-M5, top M1-M7 | routed so; sign-off routing passes at every level | r04 |
-| DRC, LVS | clean | router DRC 0; sign-off drc and lvs pass on both partitions | r04 |
-| Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | r04 |
+| Utilization | slice 52%, crossbar 50% | 53.1%, 50.3% after routing | r05 |
+| Top channels | at most 12 um | widest 10.80 um | r05 |
+| SLVT share | at most 35% of cells | 4.5%, 4.8%, 2.3% | r05 |
+| Hold buffers | under 8% of cell area | 3.89%, 3.02%, 7.31% | r05 |
+| Data max transition | 120 ps | met at every level (sign-off electrical) | r05 |
+| Static IR drop | 2% in a partition, 1% on the top grid | 0.41%, 0.13%, top 0.73% (VDD) | r05 |
+| Layers | partitions M1-M5, top M1-M7 | routed so; sign-off routing passes at every level | r05 |
+| DRC, LVS | clean | router DRC 0; sign-off drc and lvs pass at every level | r05 |
+| Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | r05 |
+| Second stepping on the first's routed base (R5) | failing endpoints within 3% of instances | 226 of 566 (slice), 9 of 820 (xbar), 274 of 419 (top), all slow data nets or, at the top, hold ends | r05 |
 
 ## Status
+
+The RTL is frozen at commit 32bddfb; doc/plan.rst (section RTL freeze) gives
+each level's outline.
 
 Closed:
 
 - Specification, interface, design review table and integration notes (doc/).
+  The second review's cases are rows R9 to R14 of the design review.
 - The whole RTL, with the project's own macro model and assertions of the three
-  architectural limits.
-- The self-checking top-level testbench with the reference model, in eighteen
-  runs. Four of them (span_limit, span_hold, short_core_reset, pass_through)
-  check rules of the interface specification that the RTL does not meet yet
-  and fail on it. The other fourteen pass, and the workload gives 1.0000.
-  Mutants pass at every level (slice 29, crossbar 26, top 28 of 30 caught;
-  r02), before these runs were added. Coverage reaches
-  the 90% line and branch bars at every level.
+  architectural limits. The crossbar holds a skid head that runs more than
+  2044 sequences past the oldest bound of the slices, so the engines keep no
+  span of their own.
+- The self-checking top-level testbench with the reference model: eighteen
+  tests in the twelve runs that the sign-off allows, each run passing, the
+  workload at 1.0000. Mutants, coverage (90% of lines and branches) and the
+  netlist simulations pass in every level's sign-off run.
 - The Murphi models of the messages and of the slice pipeline (`make model`,
-  about 11 minutes, outside CI): credits, data, order and drain hold at their
-  sizes; their counterexamples are replayed by the testbench from tests/cases.
+  about 7 minutes, outside CI), with the crossbar's span hold; their
+  counterexamples are replayed by the testbench from tests/cases.
 - Constraints by mode (func, shift) for every level, in ps, with the port budgets
   counted from the mean clock arrival.
 - The layout flow from synthesis to GDS and partition views at every level
-  (`make layout`, about 9 minutes), with scan stitched by location, the macro
-  clock pins clocked ahead of their launching registers, and the top
-  assembled from the partitions' views.
-- Sign-off of `order_slice` and `xbar`: SIGNOFF PASS (r04).
-- The project's own scan shift and four-state reset simulations pass at every
-  level, the top's through the partitions' chains.
+  (`make layout`, about 10 minutes), with scan stitched by location, the macro
+  clock pins clocked ahead of their launching registers, the top's output
+  stage clocked after the mean, and the top assembled from the partitions'
+  views.
+- `make signoff`: every level to GDS, the sign-off command on each level, the
+  project's own checks (scan shift, four-state reset, shares and channels,
+  flat timing) and the R5 run. In r05 the partitions passed as its first
+  steps; the top was rebuilt after that and signed off alone (open on one hold
+  end), so no single `make signoff` has yet run on the final files.
+- CI adds coverage to the function checks.
 
-Open (each stands in signoff/pending with its figure):
+Open:
 
-- `quad_xbar` crossings: presetn reaches APB-side registers through the test
-  bypass mux and the reset synchronizer's asynchronous assert.
-- `quad_xbar` static drop: 2.11% on VDD against the top grid's 1%.
-- The top's hold-buffer share: 21.39% against 8%, from hold repair on every
-  input port.
-- Flat timing across the levels has not been run.
-- The R5 run (the routed base timed with the second stepping's figures),
-  `make signoff`, RTL freeze, the ECO and the hand-off views of both
-  steppings.
+- `quad_xbar` hold at FF: one end (scan_in[18] into the crossbar's scan
+  input) misses by 0.53 ps at sign-off and by 0.2 ps in flat timing. A
+  post-route hold margin of 1 ps cured it but took the top's hold cells to
+  10.01% against 8%, so it is left to the ECO (one hold cell).
+- Flat timing stays open with that end.
+- The ECO of the second stepping and the hand-off views of both steppings.
 
 ## Building and testing
 
@@ -96,6 +102,8 @@ pictures, Verilator, KLayout) come from the machine.
 | `make bench_power_up` | the power-up run from random register start states, in the simulator and in Verilator |
 | `make model` | the protocol models (outside CI) |
 | `make check-scan check-xstate check-shares check-flat-timing` | the project's own checks of the final databases |
+| `make r5` | each level's routed base timed with the second stepping's figures |
+| `make signoff` | every level to GDS, sign-off of each, the own checks and the R5 run (`RECORD=1` writes runs/signoff.csv) |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
 `build/` holds every built file and is not committed.
