@@ -305,9 +305,32 @@ proc load_checkpoint {name stage {corners slow}} {
 }
 
 # EXTRACTION
-# The timer takes extracted wires through a SPEF file.
+# The timer takes extracted wires through a SPEF file. The technology LEF gives
+# the cut layers no resistance, so extraction would price every via at 0 and
+# read the clock tree 2 to 3 ps early at the top. Each cut layer takes the
+# kit's per-cut figure from its parasitics script (kOhm there), as in sign-off.
+proc set_via_resistances {} {
+  set stream [open $::platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {line layer kohms} [regexp -all -line -inline {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    set cut [$tech findLayer $layer]
+    if {$cut eq "NULL"} {
+      fail "the kit's via figure names a missing layer $layer"
+    }
+    $cut setResistance [expr {$kohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no via resistance found in $::platform/setRC.tcl"
+  }
+}
+
 proc extract_for_timing {name} {
   set spef [file join $::build_dir $name.spef]
+  set_via_resistances
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
