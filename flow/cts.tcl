@@ -309,7 +309,9 @@ foreach entry $macro_gates {
 free_test_pins
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+if {![info exists hold_corner]} {
+  repair_hold -hold_margin $hold_margin
+}
 buffer_bare_inputs
 hold_test_pins
 global_connect

@@ -34,8 +34,14 @@ proc slew_drivers {} {
   lsort -unique $drivers
 }
 
+# A level that repairs hold at one corner leaves its last hold ends to the
+# post-route repair, which times each corner alone.
 proc limits_met {} {
-  with_output_to_variable report {report_check_types -max_slew -max_delay -min_delay -violators}
+  set checks {-max_slew -max_delay -min_delay}
+  if {[info exists ::hold_corner]} {
+    set checks {-max_slew -max_delay}
+  }
+  with_output_to_variable report {report_check_types {*}$checks -violators}
   expr {![regexp {VIOLATED} $report]}
 }
 
@@ -47,6 +53,10 @@ if {![info exists post_route_hold_margin]} {
 }
 for {set round 1} {$round <= $post_route_rounds} {incr round} {
   extract_for_timing 9_detail_route
+  # The port budgets' reference register is chosen when the SDC is read, so
+  # it is read again on the extracted wires, as sign-off reads it.
+  read_constraints 9_detail_route
+  set_propagated_clock [all_clocks]
   if {[limits_met]} {
     break
   }
@@ -95,7 +105,9 @@ for {set round 1} {$round <= $post_route_rounds} {incr round} {
   }
   puts "drivers sized up for slew: $sized, buffered: $buffered"
   repair_timing -setup -setup_margin $setup_margin -skip_buffering
-  repair_hold -hold_margin $post_route_hold_margin
+  if {![info exists hold_corner]} {
+    repair_hold -hold_margin $post_route_hold_margin
+  }
   buffer_bare_inputs
   detailed_placement
   global_route -end_incremental

@@ -50,6 +50,8 @@ $(BUILD_ROOT)/$(1)/$(or $(5),$(2).odb): $(BUILD_ROOT)/$(1)/$(2).inputs
 	@echo "$(1): $(2)"
 	@$(flow_env) $(PNR) flow/$(3) > $(BUILD_ROOT)/$(1)/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD_ROOT)/$(1)/$(2).log; exit 1; }
+	$(if $(6),@$(flow_env) HOLD_STAGE=$(2) $(PNR) flow/$(6) > $(BUILD_ROOT)/$(1)/$(2)_hold.log 2>&1 \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/$(2)_hold.log; exit 1; })
 endef
 
 # Each timing view is written in a session with its corner alone, and the
@@ -78,9 +80,9 @@ $(call flow_stage,$(1),5_scan_stitch,scan_stitch.tcl,\
 $(call flow_stage,$(1),6_detail_place,detail_place.tcl,\
   $(BUILD_ROOT)/$(1)/5_scan_stitch.odb $(SDC_$(1)))
 $(call flow_stage,$(1),7_cts,cts.tcl,\
-  $(BUILD_ROOT)/$(1)/6_detail_place.odb $(SDC_$(1)))
+  $(BUILD_ROOT)/$(1)/6_detail_place.odb $(SDC_$(1)) flow/hold.tcl,,hold.tcl)
 $(call flow_stage,$(1),8_global_route,global_route.tcl,\
-  $(BUILD_ROOT)/$(1)/7_cts.odb $(SDC_$(1)))
+  $(BUILD_ROOT)/$(1)/7_cts.odb $(SDC_$(1)) flow/hold.tcl,,hold.tcl)
 $(call flow_stage,$(1),9_detail_route,detail_route.tcl,\
   $(BUILD_ROOT)/$(1)/8_global_route.odb $(SDC_$(1)))
 $(call flow_stage,$(1),10_finish,finish.tcl,\

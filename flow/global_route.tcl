@@ -47,7 +47,9 @@ free_test_pins
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_hold -hold_margin $hold_margin
+if {![info exists hold_corner]} {
+  repair_hold -hold_margin $hold_margin
+}
 buffer_bare_inputs
 detailed_placement
 global_route -end_incremental

@@ -105,10 +105,12 @@ set late_port_cells     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t
 # under 0 before routing.
 set slew_margin  33
 set setup_margin 0
-set hold_margin  -0.01
-# After routing, repair aims at 0. A margin of 1 ps there added 884 hold
-# cells (10.01% of cell area), so the one end that sign-off reads below 0
-# (-0.53 ps) is left to the ECO.
+# Hold is repaired at the fast corner alone (see flow/hold.tcl), where the
+# port budgets' reference register is the one that sign-off picks. The margin
+# is the second stepping's 5 ps, since its ECO may change 3% of the cells and
+# the top has about 1,100 input ends.
+set hold_corner  fast
+set hold_margin  -2
 set post_route_hold_margin 0
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
