@@ -1,18 +1,23 @@
 # SECOND STEPPING ON THE ROUTED BASE
 # Each level's sign-off netlist and parasitics, timed at every mode and corner
-# with the second stepping's hold uncertainty and data transition. R5_VIEWS and
-# R5_PARTITION_VIEWS can name other inputs. R5_LIMIT_PCT is the share of a
-# level's instances that the ECO may add or resize.
+# with the second stepping's hold uncertainty and data transition, and the
+# ECO that would mend them projected from the base's own hold cells.
+# R5_VIEWS and R5_PARTITION_VIEWS can name other inputs, and R5_DIR another
+# report folder. R5_LIMIT_PCT is the share of a level's instances that the
+# ECO may add or resize, R5_HOLD_SHARE_PCT the share of cell area that hold
+# cells must stay under.
 R5_VIEWS           ?= build/signoff
 R5_PARTITION_VIEWS ?= build
 R5_LIMIT_PCT       ?= 3
+R5_HOLD_SHARE_PCT  ?= 8
 R5_TIMER           ?= sta -no_splash -threads $(CHECK_THREADS) -exit
-R5_DIR             := $(CHECK_DIR)/r5
+R5_DIR             ?= $(CHECK_DIR)/r5
 R5_RUNS            := func-SS func-FF shift-SS shift-FF
 
 # $(1) level, $(2) step: the script's environment.
 r5_env = R5_LEVEL=$(1) R5_STEP=$(2) R5_REPORTS=$(R5_DIR)/$(1) R5_VIEWS=$(R5_VIEWS) \
-  R5_PARTITION_VIEWS=$(R5_PARTITION_VIEWS) R5_LIMIT_PCT=$(R5_LIMIT_PCT) PLATFORM_DIR=$(PLATFORM_DIR)
+  R5_PARTITION_VIEWS=$(R5_PARTITION_VIEWS) R5_LIMIT_PCT=$(R5_LIMIT_PCT) \
+  R5_HOLD_SHARE_PCT=$(R5_HOLD_SHARE_PCT) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # ONE MODE AND CORNER
 # $(1) level, $(2) mode, $(3) corner
