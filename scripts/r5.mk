@@ -42,3 +42,22 @@ $(addprefix r5-,$(CHECK_LEVELS)): r5-%: $(addprefix r5-%-,$(R5_RUNS))
 # ALL LEVELS
 .PHONY: r5
 r5: $(addprefix r5-,$(CHECK_LEVELS))
+
+# BAD INPUTS
+# tests/cases/r5_LEVEL_FAULT.tcl writes a faulty copy of a level's views, and
+# the projection of the R5 run on it must fail. A run that fails for another
+# reason, such as a missing file, fails the case.
+R5_CASES := $(CHECK_DIR)/cases/r5
+
+.PHONY: r5-case-%
+r5-case-%: tests/cases/r5_%.tcl
+	@rm -rf $(R5_CASES)/$*
+	@mkdir -p $(R5_CASES)/$*
+	@CASE_VIEWS=$(R5_VIEWS) CASE_OUTPUT=$(R5_CASES)/$*/views tclsh $<
+	@level=$(firstword $(foreach level,$(CHECK_LEVELS),$(if $(filter $(level)_%,$*),$(level)))); \
+	  $(MAKE) --no-print-directory r5-$$level R5_VIEWS=$(R5_CASES)/$*/views R5_DIR=$(R5_CASES)/$*/reports; \
+	  if grep -Eq '^FAIL: (the ECO would|hold cells would)' $(R5_CASES)/$*/reports/$$level/count.log; then \
+	    echo "PASS: the R5 projection fails on $*"; \
+	  else \
+	    echo "FAIL: the R5 projection does not fail on $*"; exit 1; \
+	  fi
