@@ -103,3 +103,20 @@ $(CHECK_DIR)/cases/%.odb: PNR_THREADS = $(CHECK_THREADS)
 $(CHECK_DIR)/cases/%.odb: tests/cases/%.tcl FORCE
 	@mkdir -p $(@D)
 	@$(call check_run,$(@:.odb=.log),CASE_STAGE=$(CHECK_STAGE) CASE_OUTPUT=$@ timeout $(CHECK_SECONDS) $(PNR) $<)
+
+# CELL BREAKDOWN
+# Each level's routed cells by group beside its synthesis netlist, and the
+# utilization of the partitions after placement and after routing, written
+# as rst tables.
+BREAKDOWN_BUILD  ?= build
+BREAKDOWN_OUTPUT ?= build/cell_breakdown.rst
+
+.PHONY: cell-breakdown
+cell-breakdown: PNR_THREADS = 1
+cell-breakdown:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_run,$(CHECK_DIR)/cell_breakdown.log,\
+	  BREAKDOWN_BUILD=$(BREAKDOWN_BUILD) BREAKDOWN_OUTPUT=$(BREAKDOWN_OUTPUT) BREAKDOWN_LEVELS="$(CHECK_LEVELS)" \
+	  $(foreach level,$(CHECK_LEVELS),CLOCKS_$(level)="$(CLOCKS_$(level))") \
+	  timeout $(CHECK_SECONDS) $(PNR) scripts/cell_breakdown.tcl)
+	@cat $(BREAKDOWN_OUTPUT)
