@@ -1189,6 +1189,15 @@ ECO. The locked limits stay at 120 ps and 5 ps. Before the first stepping is
 released, its routed database is timed with the second stepping's figures and
 the failing endpoints are counted against 3% of each level's instances.
 
+The same run projects the ECO. A failing hold end takes its deficit over the
+mean FF delay of the level's own hold cells, rounded up, in hold cells. A
+failing setup end takes one resize and a slow data net one resize or buffer.
+Ends that share a start point could share one chain of hold cells, which
+gives a lower figure, but we count the ends one by one because a chain on a
+shared net also delays the ends that pass. The added hold cells take the mean
+area of the level's own, and the projection fails when the changes exceed 3%
+of the instances or the hold cells reach 8% of the cell area.
+
 Sizing
 ======
 

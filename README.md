@@ -102,7 +102,8 @@ pictures, Verilator, KLayout) come from the machine.
 | `make bench_power_up` | the power-up run from random register start states, in the simulator and in Verilator |
 | `make model` | the protocol models (outside CI) |
 | `make check-scan check-xstate check-shares check-flat-timing` | the project's own checks of the final databases |
-| `make r5` | each level's routed base timed with the second stepping's figures |
+| `make r5` | each level's routed base timed with the second stepping's figures, and the ECO that it needs projected against 3% of the instances and 8% of cell area in hold cells |
+| `make cell-breakdown` | each level's cells by group after synthesis and after routing, and the partitions' utilization, as tables in build/cell_breakdown.rst |
 | `make signoff` | every level to GDS, sign-off of each, the own checks and the R5 run (`RECORD=1` writes runs/signoff.csv) |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
 
