@@ -1,0 +1,120 @@
+# HAND-OFF VIEWS
+# make handoff-s1 takes the routed databases and views that make layout left
+# under build/, and make handoff-s2 those of the second stepping under
+# build/s2/. Neither rebuilds them, and a missing one stops the hand-off.
+HANDOFF_ROOT      ?= $(BUILD_ROOT)/handoff
+HANDOFF_WORK      := $(HANDOFF_ROOT)/work
+HANDOFF_SOURCE_s1 ?= $(BUILD_ROOT)
+HANDOFF_SOURCE_s2 ?= $(BUILD_ROOT)/s2
+STEPPING2_SDC     ?= eco/stepping2.sdc
+HANDOFF_STEPPINGS := s1 s2
+HANDOFF_MODES     := func shift
+HANDOFF_THREADS   ?= 4
+
+$(HANDOFF_ROOT)/%: PNR_THREADS = $(HANDOFF_THREADS)
+
+# $(1) stepping, $(2) level, $(3) mode: the mode's SDC files in reading order.
+handoff_sdc_files = constraints/$(2)_$(3).sdc constraints/$(2).sdc $(if $(filter s2,$(1)),$(STEPPING2_SDC))
+
+# $(1) stepping, $(2) level: the files handed off, under the stepping's folder.
+handoff_files = $(addprefix $(2)/$(2),.gds .v .lef \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+# $(1) stepping, $(2) level: the environment of a session.
+handoff_env = LEVEL=$(2) BUILD_ROOT=$(HANDOFF_SOURCE_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  HANDOFF_STEPPING=$(1) HANDOFF_DIR=$(HANDOFF_ROOT)/$(1) HANDOFF_VIEWS=$(HANDOFF_ROOT)/$(1)/$(2) \
+  HANDOFF_REPORTS=$(HANDOFF_WORK)/$(1)/$(2)
+
+# STAMPS
+# $(1) stamp, $(2) input files, $(3) those of them that this file makes.
+# As in the layout flow, a product is made again when the content of its
+# inputs changes. The flow's own files are read, never made, from here.
+define handoff_stamp
+$(1): FORCE $(3)
+	@mkdir -p $$(@D)
+	@md5sum $(2) $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# ONE LEVEL OF A STEPPING
+# $(1) stepping, $(2) level
+define handoff_level
+$(call handoff_copy,$(1),$(2),$(2).gds,final.gds)
+$(call handoff_copy,$(1),$(2),$(2).v,final.v)
+$(call handoff_copy,$(1),$(2),$(2).lef,views/$(2).lef)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_copy,$(1),$(2),$(2)_$(corner).lib,views/$(2)_$(corner).lib)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_spef,$(1),$(2),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(1),$(2),$(mode))))
+endef
+
+# Views that the flow built are copied as they are.
+# $(3) the hand-off's file, $(4) the flow's
+define handoff_copy
+$(HANDOFF_ROOT)/$(1)/$(2)/$(3): FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $(HANDOFF_SOURCE_$(1))/$(2)/$(4) $$@ || cp $(HANDOFF_SOURCE_$(1))/$(2)/$(4) $$@
+
+endef
+
+# Parasitics at each corner, in a session of their own.
+define handoff_spef
+$(call handoff_stamp,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_spef.inputs,\
+  $(HANDOFF_SOURCE_$(1))/$(2)/final.odb $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  flow/handoff_spef.tcl $(FLOW_COMMON) flow/settings/$(2).tcl)
+
+$(HANDOFF_ROOT)/$(1)/$(2)/$(2)_$(3).spef: $(HANDOFF_WORK)/$(1)/$(2)/$(3)_spef.inputs
+	@echo "$(1) $(2): $(3) parasitics"
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@$(call handoff_env,$(1),$(2)) HANDOFF_SPEF=$$@ $$(PNR) flow/handoff_spef.tcl \
+	  > $(HANDOFF_WORK)/$(1)/$(2)/$(3)_spef.log 2>&1 || { tail -n 30 $(HANDOFF_WORK)/$(1)/$(2)/$(3)_spef.log; exit 1; }
+endef
+
+# The stand-alone SDC of a mode, then its read-back from the hand-off alone.
+define handoff_mode
+$(call handoff_stamp,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc.inputs,\
+  $(HANDOFF_SOURCE_$(1))/$(2)/final.odb $(call handoff_sdc_files,$(1),$(2),$(3)) \
+  $(foreach part,$(PARTITIONS_$(2)),$(HANDOFF_SOURCE_$(1))/$(part)/views/$(part)_fast.lib) \
+  flow/handoff_sdc.tcl $(FLOW_COMMON) flow/settings/$(2).tcl,\
+  $(HANDOFF_ROOT)/$(1)/$(2)/$(2)_fast.spef)
+
+$(HANDOFF_ROOT)/$(1)/$(2)/$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc.inputs
+	@echo "$(1) $(2): $(3) constraints"
+	@rm -f $$@
+	@$(call handoff_env,$(1),$(2)) HANDOFF_MODE=$(3) SDC_FILES="$(call handoff_sdc_files,$(1),$(2),$(3))" \
+	  $$(PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc.log 2>&1 \
+	  || { tail -n 30 $(HANDOFF_WORK)/$(1)/$(2)/$(3)_sdc.log; exit 1; }
+
+$(call handoff_stamp,$(HANDOFF_WORK)/$(1)/$(2)/$(3)_check.inputs,\
+  $(HANDOFF_WORK)/$(1)/$(2)/slack_$(3).txt flow/handoff_check.tcl $(FLOW_COMMON) flow/settings/$(2).tcl,\
+  $(addprefix $(HANDOFF_ROOT)/$(1)/,$(call handoff_files,$(1),$(2)) \
+    $(foreach part,$(PARTITIONS_$(2)),$(part)/$(part).lef $(foreach corner,$(VIEW_CORNERS),$(part)/$(part)_$(corner).lib))))
+
+$(HANDOFF_WORK)/$(1)/$(2)/$(3)_check.log: $(HANDOFF_WORK)/$(1)/$(2)/$(3)_check.inputs
+	@echo "$(1) $(2): $(3) read-back"
+	@$(call handoff_env,$(1),$(2)) HANDOFF_MODE=$(3) $$(PNR) flow/handoff_check.tcl > $$@.run 2>&1 \
+	  || { tail -n 30 $$@.run; exit 1; }
+	@mv $$@.run $$@
+endef
+
+# ONE STEPPING
+# The manifest lists every file handed off with its SHA-256, for sha256sum -c
+# in the stepping's folder.
+define handoff_stepping
+$(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_level,$(1),$(level))))
+
+$(HANDOFF_ROOT)/$(1)/MANIFEST.sha256: $(foreach level,$(FLOW_LEVELS),\
+    $(addprefix $(HANDOFF_ROOT)/$(1)/,$(call handoff_files,$(1),$(level))) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(level)/$(mode)_check.log))
+	@cd $(HANDOFF_ROOT)/$(1) && sha256sum $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(1),$(level))) > MANIFEST.sha256.new
+	@mv $$@.new $$@
+	@echo "$(1): $$$$(wc -l < $$@) files in $(HANDOFF_ROOT)/$(1), listed in $$@"
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF_ROOT)/$(1)/MANIFEST.sha256
+endef
+$(foreach stepping,$(HANDOFF_STEPPINGS),$(eval $(call handoff_stepping,$(stepping))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-,$(HANDOFF_STEPPINGS))
