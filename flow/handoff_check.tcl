@@ -87,6 +87,34 @@ if {[llength $bare] > 0} {
   fail "[llength $bare] loaded drivers have no parasitics, such as [lrange $bare 0 4]"
 }
 
+# The timer reports the first corner's annotation alone, so every other
+# corner's file must annotate the same nets.
+proc spef_nets {file} {
+  set names {}
+  set map [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*D_NET (\S+)} $line -> net]} {
+      if {[dict exists $map $net]} {
+        set net [dict get $map $net]
+      }
+      lappend names $net
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      dict set map $index $name
+    }
+  }
+  close $stream
+  lsort $names
+}
+
+set first [lindex $corners 0]
+set nets [spef_nets [file join $views ${level}_$first.spef]]
+foreach corner [lrange $corners 1 end] {
+  if {[spef_nets [file join $views ${level}_$corner.spef]] ne $nets} {
+    fail "${level}_$corner.spef does not annotate the nets of ${level}_$first.spef"
+  }
+}
+
 set log [file join $reports check_${mode}_sdc.log]
 log_begin $log
 read_sdc $sdc
