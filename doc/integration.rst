@@ -11,6 +11,11 @@ on ``clk`` at 1.06 GHz and its APB unit on ``pclk`` at 100 MHz. Ports,
 protocols, budgets and registers are specified in the interface
 specification.
 
+The block is handed off as two steppings of the same layout. The second is
+reached by an ECO on the first and differs only in its timing figures
+(section Steppings). Unless a figure says otherwise, it comes from the hand-off
+views of the first stepping, made from the databases of run r05.
+
 Raster engines
 ==============
 
@@ -57,8 +62,7 @@ capture ``pt_out`` within the same budget on its side. Neither reset touches
 the bus, so a word is never lost to a core reset, and during scan shift
 ``pt_out`` toggles.
 
-The bus crosses the die on M7 over the slice column, and the block uses all
-layers up to M7. The chip may route over the block on M8 and above only.
+The bus crosses the die on M7 over the slice column.
 
 Clocks and resets
 =================
@@ -76,6 +80,12 @@ Clocks and resets
   master should be reset with it.
 - ``test_mode`` and ``scan_en`` are 0 in functional mode. ``test_mode`` at 1
   bypasses the reset synchronizers.
+
+Both resets are asynchronous at the port and have no hold check. The SDC
+bounds ``rst_n`` to one core period (943 ps) and ``presetn`` to 10 ns from the
+port to their synchronizers, without clock latency. With those bounds
+``rst_n`` has 727.3 ps of slack at SS and ``presetn`` 4,712.3 ps. Every path
+between ``clk`` and ``pclk`` is bounded to one core period in the same way.
 
 Changing the tile table
 =======================
@@ -111,39 +121,421 @@ the interface specification (section Scan). Synchronizer flops are not on
 the chains. Chains are stitched by location after placement, so their order
 changes with the layout.
 
-Hand-off views
-==============
+Pins and layers
+===============
 
-Each view is built by the Makefile from a clean checkout, for each of the
-three levels (``order_slice``, ``xbar`` and ``quad_xbar``) and for each
-stepping.
+Every port of a level is a pin on the edge that the specification gives
+(section Pins). Pins on the west and east edges are on M4, and pins on the
+north and south edges are on M5. Each level's abstract closes every layer
+that the level routes on over its whole area, so a level above it routes
+across only on higher layers. The chip may therefore route over the block on
+M8 and above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 13 17 14 16 12 14 14
 
-   * - View
+   * - Level
+     - Outline (um)
+     - West
+     - East
+     - North
+     - South
+     - Layers
+   * - quad_xbar
+     - 217.728 x 272.160
+     - ``re<s>_*``
+     - ``ds<k>_*``
+     - ``pt_in``
+     - ``pt_out``, APB, clocks, resets, scan, test
+     - M1 to M7
+   * - xbar
+     - 38.016 x 253.260
+     - ``re<s>_*``
+     - ``link<s><k>_*``, ``slice<k>_oldest``
+     - none
+     - clock, reset, scan, test, ``cfg_*``, ``stat_idle``
+     - M1 to M5
+   * - order_slice
+     - 166.212 x 58.860
+     - ``src<s>_*``, ``stat_oldest``
+     - ``out_*``
+     - none
+     - clock, reset, scan, test, ``stat_*``
+     - M1 to M5
+
+The supply pins of ``quad_xbar`` are its M7 straps, 0.544 um wide at a pitch
+of 5.4 um, running north to south over the whole die. Those of the
+partitions are their M5 straps (0.312 um in ``xbar``, 0.12 um in
+``order_slice``, both at 5.4 um), which the top's M6 grid lands on.
+
+Clock arrival
+=============
+
+The top's clock tree drives the ``clk`` pin of each partition and is balanced
+against the partitions' own insertion delay, so that the port registers of
+all three levels share one mean arrival. Every port budget counts from that
+mean. In the hand-off SDC each clock's budgets are given against one register
+clock pin near the mean (``-reference_pin``), and a timer at the chip takes
+that pin's propagated arrival as the edge for the port delays. The pins were
+resolved at the fast corner, where hold binds.
+
+The chip's clock must reach ``clk`` so that the block's mean arrival lines up
+with the registers outside it. The table gives the arrival from the ``clk``
+and ``pclk`` pins of ``quad_xbar``, each register counted at the midpoint of
+its early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 22 20 22
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Port registers from the mean (ps)
+     - Reference pin from the mean (ps)
+     - Output stage of ``pt_out`` from the mean (ps)
+   * - ``clk``
+     - SS
+     - 357.2
+     - -27.6 to +40.0
+     - -12.4
+     - +28.7 to +40.0
+   * - ``clk``
+     - TT
+     - 274.5
+     - -20.4 to +31.8
+     - -6.7
+     - +21.3 to +31.8
+   * - ``clk``
+     - FF
+     - 230.0
+     - -16.7 to +27.8
+     - -3.3
+     - +17.6 to +27.8
+   * - ``pclk``
+     - SS
+     - 61.5
+     - -1.2 to +2.4
+     - -0.2
+     -
+   * - ``pclk``
+     - TT
+     - 46.5
+     - -1.3 to +2.8
+     - -0.1
+     -
+   * - ``pclk``
+     - FF
+     - 38.8
+     - -1.3 to +3.1
+     - 0.0
+     -
+
+The 576 registers of the second pass-through stage are clocked late on
+purpose (specification, section Output stage of the top), and every other
+port register of the top sits before the mean. No register of the top lies
+at the mean, so the reference pin of ``clk``
+(``u_raster_link3.data_q[127]``) is 3.3 ps before it at FF and 12.4 ps before
+it at SS. It is the pin that sign-off resolved at each corner in r05. Port
+delays must be counted from this pin, not from the mean itself, or the
+inputs gain that much hold and lose as much setup.
+
+Inside the partitions the registers lie close around the mean, and each
+reference pin is within 0.6 ps of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 16 26 26
+
+   * - Partition
+     - Corner
+     - Mean (ps)
+     - Port registers from the mean (ps)
+     - Reference pin from the mean (ps)
+   * - xbar
+     - SS
+     - 231.5
+     - -8.7 to +7.2
+     - -0.6
+   * - xbar
+     - FF
+     - 151.9
+     - -6.2 to +4.6
+     - 0.0
+   * - order_slice
+     - SS
+     - 232.6
+     - -9.7 to +23.0
+     - +0.2
+   * - order_slice
+     - FF
+     - 136.9
+     - -4.1 to +18.7
+     - -0.1
+
+Port timing
+===========
+
+The budgets of the interface specification (section Port timing) are the
+delays outside the block, and the SDC sets them as input and output delays
+against the reference pin, with every minimum at 0. The table gives the
+worst slack inside the block with those budgets, setup at SS and hold at FF,
+for the ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 16
+
+   * - Ports of ``quad_xbar``
+     - Budget (ns)
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - ``re<s>_valid``, ``_end``, ``_data`` in
+     - 0.51
+     - +169.6
+     - +5.1
+   * - ``re<s>_credit`` out
+     - 0.51
+     - +160.2
+     - +66.0
+   * - ``pt_in`` in
+     - 0.42
+     - +305.8
+     - +2.4
+   * - ``pt_out`` out
+     - 0.42
+     - +227.5
+     - +74.4
+   * - ``ds<k>_ready`` in
+     - 0.33
+     - +77.3
+     - +40.4
+   * - ``ds<k>_valid``, ``_data`` out
+     - 0.33
+     - +20.7
+     - +63.5
+   * - ``apb_*`` in
+     - 5.0
+     - +4,092.5
+     - +15.2
+   * - ``apb_*`` out
+     - 5.0
+     - +4,477.4
+     - +62.0
+   * - ``scan_in`` in, 0.35 ns for bits 21 to 0 and 5.0 ns for bit 22
+     - 0.35, 5.0
+     - +145.0
+     - -2.7
+   * - ``scan_out`` out, as ``scan_in``
+     - 0.35, 5.0
+     - +106.1
+     - +64.6
+
+The one end below 0 is ``scan_in[18]`` into the crossbar's scan input, which
+sign-off reads as -0.53 ps at FF and which stands open for the ECO. In
+``shift`` mode the scan ports have 5 ns and +4,513.1 ps of setup slack, with
+the same hold.
+
+We made these figures with the router's timer on the hand-off files alone.
+Two differences from sign-off matter at the chip:
+
+- The SPEF comes from the router's extractor. Against sign-off's extraction of
+  r05 its nets carry 9.0% (``order_slice``), 7.8% (``xbar``) and 2.1%
+  (``quad_xbar``) more capacitance and 1.1 to 1.6% less resistance in all. The
+  hold end above reads -2.7 ps here, and -0.5 ps with sign-off's SPEF.
+- For an output check, sign-off's timer (OpenSTA) takes the reference pin's
+  late arrival, and the router's timer takes its early arrival and credits the
+  common clock path. At SS that is 37 ps at the top's outputs, so sign-off
+  reads +57.4 ps at ``ds<k>_data`` where the table gives +20.7 ps. OpenSTA on
+  the same hand-off files gives +58.1 ps there. The worst hold at FF agrees
+  between the two timers to 0.1 ps.
+
+The partition ports have the budgets derived in the specification (section
+Port budgets), and the top meets them with the partitions' own views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 16
+
+   * - Ports of a partition
+     - Budget (ns)
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - xbar ``re<s>_*`` in, ``re<s>_credit`` out
+     - 0.565
+     - +135.0
+     - +13.0
+   * - xbar ``link<s><k>_*`` out, ``link<s><k>_credit`` in
+     - 0.565
+     - +49.2
+     - +17.7
+   * - xbar ``slice<k>_oldest``, ``cfg_*``, ``rst_n`` in, ``stat_idle`` out
+     - 0.565
+     - +97.5
+     - +15.9
+   * - order_slice ``src<s>_*`` in and out
+     - 0.565
+     - +38.6
+     - +8.4
+   * - order_slice ``stat_*`` out, ``rst_n`` in
+     - 0.565
+     - +120.5
+     - +19.5
+   * - order_slice ``out_*``
+     - 0.39
+     - +139.0
+     - +21.1
+   * - scan ports of both, ``func``
+     - 0.565
+     - +103.0
+     - +8.7
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS
+and 0.77 V at FF). The top grid on M6 and M7 feeds each partition's M5 grid
+from above. Sign-off ran the sustained workload on the final netlists of run
+r05. Its power and static drop on ``VDD`` are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 18
+
+   * - Level
+     - Power (mW)
+     - Static drop
+     - Limit
+   * - order_slice
+     - 30.0 (estimate)
+     - 0.41% (estimate)
+     - 2%
+   * - xbar
+     - 15.0
+     - 0.13%
+     - 2%
+   * - quad_xbar grid
+     - 148.6 for all levels (estimate)
+     - 0.73% (estimate)
+     - 1%
+
+The specification allows 1.5 mW for each ``fakeregfile_128x64``. Sign-off's
+drop analysis adds 1.5 mW to each macro on top of the macro's own Liberty
+power, which the specification puts at about 1.5 mW (section Power grid), so
+each of the 32 macros counts about 3.0 mW. The drops above are therefore
+taken at about twice the specification's macro power, and the drop at
+1.5 mW a macro is at most these figures. We have not run the analysis at
+1.5 mW itself. The macro's Liberty is a typical view only, which makes every
+figure that contains macro power an estimate.
+
+Hand-off views
+==============
+
+``make handoff`` writes both steppings, and ``make handoff-s1`` and
+``make handoff-s2`` one each. They take each level's routed database and
+views from the layout flow, ``build/LEVEL/`` for the first stepping (after
+``make layout``) and ``build/s2/LEVEL/`` for the second (after the ECO), and
+rebuild none of them. A missing input stops the hand-off. Each product is
+made again only when the content of its inputs changes.
+
+Each stepping's files go to ``build/handoff/s1/`` or ``build/handoff/s2/``,
+one folder for each level, with ``MANIFEST.sha256`` listing every file and its
+checksum (``sha256sum -c MANIFEST.sha256`` in that folder checks them).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - File in LEVEL/
      - Contents
-   * - GDS
-     - full layout, with the standard cells and the macros merged in
-   * - LEF
-     - abstract with pins, obstructions up to the top routing layer, and
-       supply pins
-   * - Liberty
-     - timing model at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.7 V,
-       25 C), one corner per file
-   * - Netlist
-     - Verilog of the routed layout, scan chains included
-   * - SPEF
-     - extracted parasitics of the routed layout
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - Source
+   * - ``LEVEL.gds``
+     - full layout with the standard cells, and in ``quad_xbar`` the
+       partitions, merged in. The kit's register file macro has no layout and
+       stays an empty cell.
+     - copied from the layout flow
+   * - ``LEVEL.v``
+     - Verilog of the routed layout, scan chains, taps and fill included
+     - copied from the layout flow
+   * - ``LEVEL.lef``
+     - abstract with pins, supply pins and obstructions on every routing
+       layer of the level
+     - copied from the layout flow
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C), one corner per file
+     - copied from the layout flow
+   * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed layout, each corner extracted in a session of
+       its own with the kit's per-cut via resistances
+     - extracted for the hand-off
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - stand-alone constraints of each mode, written from the mode's SDC on
+       the routed netlist with propagated clocks
+     - written for the hand-off
 
-The two steppings differ in their timing figures. The first uses a hold
-uncertainty of 5 ps and a maximum data transition of 120 ps, and the second,
-reached by an ECO on the first, uses 10 ps and 80 ps, with the same clock
-tree, macros, pins, outline and power grid. The SDC and Liberty views of each
-stepping carry its own figures.
+The kit has one set of extraction rules, so the three SPEF files of a level
+carry the same parasitics. The committed SDC finds each mean arrival through a
+Tcl procedure of the sign-off installation. The hand-off SDC holds the
+resolved reference pins instead and needs nothing else. Before the manifest is
+written, each mode is read back from the hand-off files alone, linked from
+Liberty as a timer at the chip would read it. Its SDC must read without a
+warning, every loaded net must have parasitics at every corner, and its slack
+at FF must match the session that wrote the SDC to 0.05 ps. Taps and fill have
+no timing view and are the only cells allowed without one.
+
+``HANDOFF_THREADS`` sets the threads of each session (4 by default), and
+``make -j`` runs sessions side by side. On the databases of run r05,
+``make handoff-s1`` wrote 33 files (556 MB) in one minute, with two sessions
+of two threads at a time.
+
+Steppings
+=========
+
+The second stepping is reached by an ECO on the routed first stepping. It
+keeps the clock tree, macros, pins, outline and power grid, and may add or
+resize at most 3% of each level's instances. Its SDC is each mode's SDC of
+the first stepping followed by ``eco/stepping2.sdc``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First stepping (r05)
+     - Second stepping
+   * - hold uncertainty, every clock
+     - 5 ps
+     - 10 ps
+   * - maximum data transition
+     - 120 ps
+     - 80 ps
+   * - instances added or resized (order_slice, xbar, quad_xbar)
+     - none
+     - r06
+   * - setup slack at SS from the hand-off (order_slice, xbar, quad_xbar)
+     - +38.6, +39.8, +20.7 ps
+     - r06
+   * - hold slack at FF from the hand-off (order_slice, xbar, quad_xbar)
+     - +8.4, +8.7, -2.7 ps
+     - r06
+   * - mean arrival of ``clk`` at the top, SS and FF
+     - 357.2, 230.0 ps
+     - r06
+   * - ``clk`` reference pin of the top
+     - ``u_raster_link3.data_q[127]``
+     - r06
+   * - sign-off verdict of ``quad_xbar``
+     - open, one hold end at -0.53 ps
+     - r06
+
+Cells marked r06 are filled in from the second stepping's run. When the first
+stepping's routed layout was timed with the second's figures (run r05), 226
+endpoints and data nets failed in ``order_slice`` against 566 that the ECO may
+change, 9 against 820 in ``xbar`` and 274 against 419 in ``quad_xbar``. The
+Liberty views of each stepping are written from its own layout, and its SDC
+carries its own figures.
 
 The macro views inside the slices come from the ASAP7 kit's
 ``fakeregfile_128x64``, whose Liberty has a typical view only, so timing and
