@@ -88,13 +88,23 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  timeout $(CHECK_SECONDS) $(FLAT_TIMER) scripts/flat_timing.tcl)
 	@grep -E '^(flat|FAIL)' $(CHECK_DIR)/flat/$*.log
 
+# FLOORPLAN ON THE ROUTED LAYOUT
+# The floorplan check of each level, held to the level's routed database.
+.PHONY: $(addprefix check-floorplan-,$(CHECK_LEVELS))
+$(addprefix check-floorplan-,$(CHECK_LEVELS)): check-floorplan-%:
+	@mkdir -p $(CHECK_DIR)/floorplan
+	@$(call check_run,$(CHECK_DIR)/floorplan/$*.log,\
+	  $(MAKE) --no-print-directory check_floorplan LEVEL=$* CHECK_INPUT=$(CHECK_DATABASE_$*) PNR_THREADS=$(CHECK_THREADS))
+	@tail -n 3 $(CHECK_DIR)/floorplan/$*.log
+
 # ALL LEVELS
-.PHONY: check-scan check-xstate check-flat-timing check-shares own-checks
+.PHONY: check-scan check-xstate check-flat-timing check-shares check-floorplan own-checks
 check-scan:        $(addprefix check-scan-,$(CHECK_LEVELS))
 check-xstate:      $(addprefix check-xstate-,$(CHECK_LEVELS))
 check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 check-shares:      $(addprefix check-shares-,$(CHECK_LEVELS))
-own-checks:        check-scan check-xstate check-flat-timing check-shares
+check-floorplan:   $(addprefix check-floorplan-,$(CHECK_LEVELS))
+own-checks:        check-scan check-xstate check-flat-timing check-shares check-floorplan
 
 # BAD INPUTS
 # tests/cases/LEVEL_FAULT.tcl writes a faulty copy of a database, which a
