@@ -233,7 +233,7 @@ its early and late arrival.
      -
 
 The 576 registers of the second pass-through stage are clocked late on
-purpose (specification, section Output stage of the top), and every other
+purpose (specification, section Hold at the top's inputs), and every other
 port register of the top sits before the mean. No register of the top lies
 at the mean, so the reference pin of ``clk``
 (``u_raster_link3.data_q[127]``) is 3.3 ps before it at FF and 12.4 ps before

@@ -941,23 +941,49 @@ tree drives the ``clk`` pin of each partition and is balanced against each
 partition's insertion delay, so that the port registers of neighbouring levels
 share one mean clock arrival.
 
-Output stage of the top
------------------------
+Hold at the top's inputs
+------------------------
 
 Every input port of the top has a minimum delay of 0 from the mean register
 arrival, and the top's registers sit behind a tree of about 230 ps at FF
 (350 ps at SS), which it needs to match the partitions' own insertion delay.
-The 5% derates on that tree cost each input about 36 ps of hold delay when its
-register sits at the mean, and with about 1,100 inputs that took 21% of the
-top's cell area in hold cells (run r04), against the 8% limit.
+The port's delay counts from a reference register's clock pin, which gets no
+common-path credit against the capturing register, so the 5% derates on that
+tree cost each input about 23 ps of hold delay when its register sits at the
+mean. About 1,100 inputs took 21% of the top's cell area in hold cells in run
+r04, against the 8% limit.
 
 The second pass-through stage drives only output ports, and the bus between
 the stages has setup to spare. Its clock pins are therefore clocked later than
 the rest: after the tree is built, each of its leaf groups gets a delay buffer
-while its latest register is less than 25 ps after the mean at SS. Since the
-mean counts these 576 registers too, the input registers end up before it.
-The sign-off holds every port register within 5% of the period (47 ps) of the
-mean at every corner. Run r05 gives the figures.
+while its latest register is less than 34 ps after the mean at SS, up to
+39 ps. Since the mean counts these 576 registers too, the input registers end
+up about 11 ps before it at SS. The sign-off holds every port register within
+5% of the period (47 ps) of the mean at every corner.
+
+We tried clocking the input registers early instead, on a tree of their own
+from the clock port, with the main tree's root held back until they led the
+mean. The 1,096 input registers are 62% of the top's registers and pull the
+mean toward themselves, so a lead of L costs about 1.6 L of lag at the rest.
+At the 47 ps bar the lead reached 7 ps at FF, no more than the late output
+stage gives, and the separate tree was not kept.
+
+The larger cause lay in the flow's timing. With the slow and fast corners in
+one session, the SDC picks one reference register for both, and at the top
+that register's fast-corner arrival sat 5.6 ps before the fast corner's mean.
+Sign-off times each corner alone and picks the register nearest that corner's
+own mean. The flow therefore read every input's hold 5.6 ps worse than
+sign-off and padded it. Hold is now repaired at the top in a session with
+the fast corner alone, after the clock tree and after global route. The
+global route's estimate reads hold about 7 ps worse than the routed layout at
+the inputs, so the margin there is -2 ps, which leaves the inputs about 5 ps
+above sign-off's limit, the second stepping's extra uncertainty. The hold
+cells fell from 7.31% to 5.60% of the cell area, and the second stepping's
+projection from 7.70% to 5.61% (see Second stepping).
+
+We aim the top's base share at 6% or below, so that the second stepping's
+repair stays below 7% with a point of room for the difference between the
+flow and sign-off and for the cells that legalization and routing add.
 
 Clock gates
 -----------
@@ -1072,6 +1098,11 @@ over four sources, each queue is written and read on about one cycle in four,
 which gives about 1.4 mW on the clock pins of a macro, with 0.13 mW of leakage
 from the Liberty on top. Sign-off power on the sustained workload gives the
 figure that the drop analysis is checked against.
+
+The limits charge each macro its Liberty power plus 1.5 mW, so the drop
+analysis runs at about 3.0 mW a macro on the workload, twice the 1.5 mW of this
+specification. The analysis is therefore the stricter of the two, and the
+drops pass at it (figures in the README and the run records).
 
 Port budgets
 ============
