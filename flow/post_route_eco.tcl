@@ -1,0 +1,503 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir eco_common.tcl]
+
+set input  [file normalize $::env(ECO_INPUT)]
+set output [file normalize $::env(ECO_OUTPUT)]
+set work   $output.eco
+set timer  {openroad -no_splash}
+if {[info exists ::env(ECO_TIMER)] && $::env(ECO_TIMER) ne ""} {
+  set timer $::env(ECO_TIMER)
+}
+file delete -force $work
+file mkdir $work [file dirname $output]
+
+# TIMING SESSIONS
+# Each round's DEF is extracted and timed as sign-off does it, one mode and
+# corner a session: hold at the fast corner, setup and slew at the slow one.
+proc run_timer {script log} {
+  set command [list {*}$::timer -threads $::session_threads -exit [file join $::flow_dir $script]]
+  open "|$command >& $log" w
+}
+
+proc time_layout {def tag} {
+  set dir [file join $::work $tag]
+  file mkdir $dir
+  set ::env(ECO_DEF) $def
+  set ::env(ECO_SPEF) [file join $dir parasitics.spef]
+  set ::session_threads 1
+  set channel [run_timer eco_extract.tcl [file join $dir extract.log]]
+  if {[catch {close $channel}]} {
+    fail "extraction of $def failed, see $dir/extract.log"
+  }
+
+  set ::session_threads [expr {max(1, $::eco_threads / (2 * [llength $::eco_modes]))}]
+  set sessions {}
+  foreach mode $::eco_modes {
+    foreach corner {fast slow} {
+      set ::env(ECO_MODE) $mode
+      set ::env(ECO_CORNER) $corner
+      set ::env(ECO_REPORT) [file join $dir $mode-$corner.txt]
+      lappend sessions $mode-$corner [run_timer eco_timing.tcl [file join $dir $mode-$corner.log]]
+    }
+  }
+  foreach {session channel} $sessions {
+    if {[catch {close $channel}]} {
+      fail "timing session $session failed, see $dir/$session.log"
+    }
+  }
+
+  set found [dict create hold {} setup {} slew {} summary {}]
+  foreach {session channel} $sessions {
+    set stream [open [file join $dir $session.txt]]
+    set lines [split [string trim [read $stream]] \n]
+    close $stream
+    if {[lindex $lines end] ne "end"} {
+      fail "$dir/$session.txt stops short"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      switch -- [lindex $line 0] {
+        hold - setup {
+          lassign $line kind slack pin
+          if {![dict exists $found $kind $pin] || $slack < [dict get $found $kind $pin]} {
+            dict set found $kind $pin $slack
+          }
+        }
+        slew {
+          lassign $line kind slew net pin
+          if {![dict exists $found slew $net] || $slew > [lindex [dict get $found slew $net] 0]} {
+            dict set found slew $net [list $slew $pin]
+          }
+        }
+        summary {
+          dict lappend found summary [lrange $line 1 end]
+          puts "eco $tag: [lrange $line 1 end]"
+        }
+        default {
+          fail "unparsed line in $dir/$session.txt: $line"
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc failing {found kind limit} {
+  dict filter [dict get $found $kind] script {pin slack} {expr {$slack < $limit}}
+}
+
+# SLACK IN THIS SESSION
+# Edits are judged by the change that they make to this session's own slack,
+# added to what the one-corner sessions read before them.
+proc timing_object {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  return $object
+}
+
+proc end_slack {name side scene} {
+  set paths [find_timing_paths -to [timing_object $name] -path_delay $side -scenes $scene \
+               -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  get_property [lindex $paths 0] slack
+}
+
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    set worst [expr {max($worst, [get_property $port slew_max])}]
+  }
+  return $worst
+}
+
+proc dbu_point {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+proc pin_location {pin} {
+  set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL"} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
+  dbu_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ROW SPACE
+# The rows' occupied spans, so that a driver is only sized up where the larger
+# cell fits at the same origin.
+proc map_rows {} {
+  set ::row_spans [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    if {[[$inst getMaster] isBlock]} {
+      foreach row [[ord::get_db_block] getRows] {
+        set y [lindex [$row getOrigin] 1]
+        if {$y > [$box yMin] && $y < [$box yMax]} {
+          dict lappend ::row_spans $y [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+      }
+    }
+  }
+}
+
+proc fits_in_place {name master} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set x0 [$box xMin]
+  set x1 [expr {$x0 + $width}]
+  if {$x1 > [[$block getCoreArea] xMax]} {
+    return 0
+  }
+  foreach span [dict get $::row_spans [$box yMin]] {
+    lassign $span start end other
+    if {$other ne $name && $start < $x1 && $x0 < $end} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc take_row_space {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax] $name]
+}
+
+# ROUTE MIDDLE
+# The global route's cell that lies farthest from both ends of the net.
+proc route_middle {name from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set best [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set score -1
+  foreach guide [[[ord::get_db_block] findNet $name] getGuides] {
+    set box [$guide getBox]
+    lassign [dbu_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    set near [expr {min(abs($x - $x0) + abs($y - $y0), abs($x - $x1) + abs($y - $y1))}]
+    if {$near > $score} {
+      set score $near
+      set best [list $x $y]
+    }
+  }
+  return $best
+}
+
+# LOAD
+read_libraries {slow fast}
+read_db $input
+set_cell_rules
+unset_dont_use $eco_hold_cells
+remove_fillers
+set block [ord::get_db_block]
+set resized [dict create]
+set setup_bound {}
+lassign [split $signal_layers -] bottom_layer top_layer
+
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
+  set def [file join $work round$round.def]
+  write_def $def
+  set found [time_layout $def round$round]
+  set hold_misses [failing $found hold $eco_hold_margin]
+  set setup_misses [failing $found setup $eco_setup_margin]
+  set slow_nets [dict get $found slew]
+  puts "eco round $round: [dict size $hold_misses] hold ends, [dict size $setup_misses] setup ends,\
+    [dict size $slow_nets] slow nets"
+  if {[dict size $hold_misses] + [dict size $setup_misses] + [dict size $slow_nets] == 0 || $round > $eco_rounds} {
+    break
+  }
+
+  read_spef [file join $work round$round parasitics.spef]
+  if {$round == 1} {
+    set ::clock_tree_built 1
+    foreach sdc [eco_mode_sdc [lindex $eco_modes 0]] {
+      read_sdc $sdc
+    }
+    if {$eco_hold_uncertainty ne ""} {
+      set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
+    }
+    set_propagated_clock [all_clocks]
+    read_spef [file join $work round$round parasitics.spef]
+  }
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+
+  # HOLD BASELINE
+  # The ends near the hold aim are read here before any edit, so that the
+  # slack that slew repair takes from them is seen.
+  set hold_ends [dict get $found hold]
+  set hold_base [dict create]
+  dict for {pin slack} $hold_ends {
+    dict set hold_base $pin [end_slack $pin min fast]
+  }
+
+  # ROLLBACK
+  # A hold cell of an earlier round on a path that now misses setup is taken
+  # out again, and its end gets no more hold cells.
+  set removed 0
+  dict for {pin slack} $setup_misses {
+    foreach path [find_timing_paths -to [timing_object $pin] -path_delay max -scenes slow \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set cell [get_property [get_property $point pin] instance]
+        if {$cell ne "" && [string match eco_hold* [get_full_name $cell]]} {
+          lappend cells $cell
+        }
+      }
+      if {[llength $cells] > 0} {
+        remove_buffers {*}[lsort -unique $cells]
+        incr removed [llength [lsort -unique $cells]]
+        lappend setup_bound $pin
+      }
+    }
+  }
+
+  # SLEW
+  # The driver is sized up along its ladder while that brings the net under
+  # the limit, to sizes that fit where it stands, so that it never moves.
+  # Otherwise a buffer drives the far half of the loads from the middle of
+  # the route, which on a net round the macro row lies below the row rather
+  # than between its ends. An edit that takes setup through the driver below
+  # the margin is taken back.
+  set slew_aim [expr {$eco_slew_limit - $eco_slew_margin}]
+  map_rows
+  set round_resized {}
+  set sized 0
+  set buffered 0
+  dict for {name item} $slow_nets {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set setup_before [get_property $driver slack_max]
+      set setup_floor [expr {min($setup_before, $eco_setup_margin)}]
+      set cell [get_property $driver instance]
+      set inst [get_full_name $cell]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      set done 0
+      if {[regexp {^(BUF|INV)(x\w+)_(ASAP7_75t_\w+)$} $master -> family drive suffix]
+          && [dict exists $drive_ladders $family]
+          && [lsearch -exact [dict get $drive_ladders $family] $drive] >= 0} {
+        set ladder [dict get $drive_ladders $family]
+        set tried 0
+        foreach next [lrange $ladder [expr {[lsearch -exact $ladder $drive] + 1}] end] {
+          set candidate ${family}${next}_$suffix
+          if {![fits_in_place $inst $candidate] || [catch {replace_cell $cell $candidate}]} {
+            break
+          }
+          set tried 1
+          if {[get_property $driver slack_max] < $setup_floor} {
+            break
+          }
+          if {[net_slew $net] <= $slew_aim} {
+            set done 1
+            break
+          }
+        }
+        if {$tried && !$done} {
+          replace_cell $cell $master
+        }
+      }
+      if {$done} {
+        if {![dict exists $resized $inst]} {
+          dict set resized $inst $master
+        }
+        lappend round_resized $inst
+        take_row_space $inst
+        incr sized
+        continue
+      }
+      set origin [pin_location $driver]
+    } else {
+      set setup_floor {}
+      set origin [pin_location [lindex [get_ports -of_objects $net] 0]]
+    }
+
+    set loads {}
+    set reach 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lassign [pin_location $pin] x y
+      set distance [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+      lappend loads [list $pin $x $y $distance]
+      set reach [expr {max($reach, $distance)}]
+    }
+    set far [lmap load $loads {expr {[lindex $load 3] >= $reach / 2.0 ? $load : [continue]}}]
+    if {[llength $far] == 0} {
+      continue
+    }
+    set target [list [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}] \
+                     [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]]
+    if {[catch {insert_buffer -buffer_cell $slew_buffer -load_pins [lmap load $far {lindex $load 0}] \
+                  -location [route_middle $name $origin $target] -buffer_name eco_slew -net_name eco_slew} new]} {
+      continue
+    }
+    if {$setup_floor ne "" && [get_property $driver slack_max] < $setup_floor} {
+      remove_buffers $new
+      continue
+    }
+    incr buffered
+  }
+  puts "eco round $round: slew drivers sized up $sized, buffered $buffered"
+
+  # HOLD
+  # Each end that reads below the aim gets the smallest hold cell that lifts
+  # it there, or a chain of them, placed beside its pin. A cell that would
+  # take setup below the margin is taken out again and the next smaller one
+  # tried; an end that no cell serves so is left as it is.
+  set hold_added 0
+  set hold_left {}
+  foreach item [lsort -real -index 1 [lmap {pin slack} $hold_ends {list $pin $slack}]] {
+    lassign $item pin slack
+    if {$pin in $setup_bound} {
+      lappend hold_left $pin
+      continue
+    }
+    set base [dict get $hold_base $pin]
+    set now [end_slack $pin min fast]
+    if {$base eq "" || $now eq ""} {
+      continue
+    }
+    set predicted [expr {$slack + $now - $base}]
+    if {$predicted >= $eco_hold_margin} {
+      continue
+    }
+    set setup_list [expr {[dict exists $found setup $pin] ? [dict get $found setup $pin] : $eco_setup_window}]
+    set setup_base [end_slack $pin max slow]
+    set object [timing_object $pin]
+    for {set chain 0} {$chain < 3 && $predicted < $eco_hold_margin} {incr chain} {
+      set hold_before [end_slack $pin min fast]
+      set kept ""
+      foreach cell $eco_hold_cells {
+        if {$kept eq ""} {
+          if {[catch {insert_buffer -buffer_cell $cell -load_pins $object -location [pin_location $object] \
+                        -buffer_name eco_hold -net_name eco_hold} new]} {
+            break
+          }
+          set kept $new
+        } else {
+          replace_cell $kept $cell
+        }
+        set gain [expr {[end_slack $pin min fast] - $hold_before}]
+        set setup [expr {$setup_base eq "" ? $setup_list : $setup_list + [end_slack $pin max slow] - $setup_base}]
+        if {$setup < $eco_setup_margin} {
+          set index [lsearch -exact $eco_hold_cells $cell]
+          if {$index == 0} {
+            remove_buffers $kept
+            set kept ""
+          } else {
+            replace_cell $kept [lindex $eco_hold_cells [expr {$index - 1}]]
+          }
+          break
+        }
+        if {$predicted + $gain >= $eco_hold_margin} {
+          break
+        }
+      }
+      if {$kept eq ""} {
+        break
+      }
+      incr hold_added
+      set predicted [expr {$slack + [end_slack $pin min fast] - $base}]
+    }
+    if {$predicted < $eco_hold_margin} {
+      lappend hold_left $pin
+    }
+  }
+  puts "eco round $round: hold cells added $hold_added, removed $removed, ends left [llength $hold_left]"
+  if {[llength $hold_left] > 0} {
+    puts "eco round $round: hold ends that no cell serves: [lrange $hold_left 0 9]"
+  }
+
+  # LEGALIZE
+  # Only new cells move: every other cell, the resized ones too, which were
+  # sized only where they fit, is locked for the legalizer and set free again
+  # after it.
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict set changed [$inst getName] 1
+    }
+  }
+  foreach name $round_resized {
+    dict set changed $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # ROUTE
+  foreach name [dict keys $changed] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  set drc_report [file join $work round${round}_drc.rpt]
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $drc_report -verbose 1
+}
+if {[info exists drc_report] && [file size $drc_report] > 0} {
+  fail "the router left violations after the ECO, see $drc_report"
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+set antennas [check_antennas -report_file [file join $work antenna.rpt]]
+if {$antennas > 0} {
+  fail "$antennas antenna violations after the ECO"
+}
+
+write_db  $output.odb
+write_def $output.def
+write_verilog $output.v
+
+# RECORD
+# The last round's timing and the cells that the ECO resized, by their base
+# master, for the run record and the counts.
+set stream [open $output.eco.txt w]
+foreach summary [dict get $found summary] {
+  puts $stream [list timing {*}$summary]
+}
+dict for {name master} $resized {
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now ne $master} {
+    puts $stream [list resized $name $master $now]
+  }
+}
+close $stream
