@@ -230,6 +230,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       set_clock_uncertainty -hold $eco_hold_uncertainty [all_clocks]
     }
     set_propagated_clock [all_clocks]
+    free_test_pins
     read_spef [file join $work round$round parasitics.spef]
   }
   global_route -start_incremental
@@ -246,6 +247,8 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   dict for {pin slack} $hold_ends {
     dict set hold_base $pin [end_slack $pin min fast]
   }
+
+  set round_resized {}
 
   # ROLLBACK
   # A hold cell of an earlier round on a path that now misses setup is taken
@@ -269,16 +272,66 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     }
   }
 
+  # SETUP
+  # An end that misses setup, most often behind a slew buffer of an earlier
+  # round, gets the cells of its worst path swapped to a faster threshold at
+  # the same size, the slowest stage first, until it reads above the margin.
+  set swapped 0
+  dict for {pin slack} $setup_misses {
+    set base_slack [end_slack $pin max slow]
+    if {$base_slack eq ""} {
+      continue
+    }
+    set path [lindex [find_timing_paths -to [timing_object $pin] -path_delay max -scenes slow \
+                        -group_path_count 1 -endpoint_path_count 1] 0]
+    set stages {}
+    set last 0
+    foreach point [get_property $path points] {
+      set object [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {![sta::is_clock $object] && [get_property $object direction] eq "output"
+          && ![$object is_top_level_port]} {
+        lappend stages [list [get_property $object instance] [expr {$arrival - $last}]]
+      }
+      set last $arrival
+    }
+    foreach stage [lsort -real -decreasing -index 1 $stages] {
+      if {$slack + [end_slack $pin max slow] - $base_slack >= $eco_setup_margin} {
+        break
+      }
+      set cell [lindex $stage 0]
+      set inst [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> stem vt]} {
+        continue
+      }
+      foreach faster [lrange {L SL} [expr {$vt eq "R" ? 0 : 1}] end] {
+        if {[catch {replace_cell $cell ${stem}_ASAP7_75t_$faster}]} {
+          break
+        }
+        if {![dict exists $resized $inst]} {
+          dict set resized $inst $master
+        }
+        lappend round_resized $inst
+        incr swapped
+        if {$slack + [end_slack $pin max slow] - $base_slack >= $eco_setup_margin} {
+          break
+        }
+      }
+    }
+  }
+  puts "eco round $round: setup cells swapped to a faster threshold $swapped"
+
   # SLEW
-  # The driver is sized up along its ladder while that brings the net under
-  # the limit, to sizes that fit where it stands, so that it never moves.
+  # The driver is sized up along its ladder, or to a faster threshold at the
+  # same size, while that brings the net under the limit, to cells that fit
+  # where it stands, so that it never moves.
   # Otherwise a buffer drives the far half of the loads from the middle of
   # the route, which on a net round the macro row lies below the row rather
   # than between its ends. An edit that takes setup through the driver below
   # the margin is taken back.
   set slew_aim [expr {$eco_slew_limit - $eco_slew_margin}]
   map_rows
-  set round_resized {}
   set sized 0
   set buffered 0
   dict for {name item} $slow_nets {
@@ -294,15 +347,22 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       set inst [get_full_name $cell]
       set master [get_property [get_lib_cells -of_objects $cell] name]
       set done 0
-      if {[regexp {^(BUF|INV)(x\w+)_(ASAP7_75t_\w+)$} $master -> family drive suffix]
+      if {[regexp {^(BUF|INV)(x\w+)_ASAP7_75t_(R|L|SL)$} $master -> family drive vt]
           && [dict exists $drive_ladders $family]
           && [lsearch -exact [dict get $drive_ladders $family] $drive] >= 0} {
         set ladder [dict get $drive_ladders $family]
+        set candidates {}
+        foreach size [lrange $ladder [lsearch -exact $ladder $drive] end] {
+          foreach faster [lrange {R L SL} [lsearch -exact {R L SL} $vt] end] {
+            if {$size ne $drive || $faster ne $vt} {
+              lappend candidates ${family}${size}_ASAP7_75t_$faster
+            }
+          }
+        }
         set tried 0
-        foreach next [lrange $ladder [expr {[lsearch -exact $ladder $drive] + 1}] end] {
-          set candidate ${family}${next}_$suffix
+        foreach candidate $candidates {
           if {![fits_in_place $inst $candidate] || [catch {replace_cell $cell $candidate}]} {
-            break
+            continue
           }
           set tried 1
           if {[get_property $driver slack_max] < $setup_floor} {
@@ -346,8 +406,22 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     }
     set target [list [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}] \
                      [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]]
-    if {[catch {insert_buffer -buffer_cell $slew_buffer -load_pins [lmap load $far {lindex $load 0}] \
-                  -location [route_middle $name $origin $target] -buffer_name eco_slew -net_name eco_slew} new]} {
+    # A clock gate is dont_touch, which also refuses a buffer before its
+    # enable pins. The gate itself stays as it is.
+    set held {}
+    foreach load $far {
+      set cell [get_property [lindex $load 0] instance]
+      if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+        unset_dont_touch $cell
+        lappend held $cell
+      }
+    }
+    set failed [catch {insert_buffer -buffer_cell $slew_buffer -load_pins [lmap load $far {lindex $load 0}] \
+                         -location [route_middle $name $origin $target] -buffer_name eco_slew -net_name eco_slew} new]
+    foreach cell $held {
+      set_dont_touch $cell
+    }
+    if {$failed} {
       continue
     }
     if {$setup_floor ne "" && [get_property $driver slack_max] < $setup_floor} {
