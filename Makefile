@@ -8,6 +8,7 @@ include tb/tb.mk
 include scripts/checks.mk
 include model/model.mk
 include scripts/r5.mk
+include eco/eco.mk
 
 .PHONY: test signoff help
 test:
@@ -21,3 +22,4 @@ help:
 	@echo "make test       checks that CI runs"
 	@echo "make signoff    layout, sign-off and own checks of every level (not in CI)"
 	@echo "make model      protocol models (not in CI)"
+	@echo "make eco        the second stepping by ECO on every level's routed base (not in CI)"
