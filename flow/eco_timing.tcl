@@ -55,7 +55,7 @@ foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpo
                -slack_max $hold_limit] {
   set slack [get_property $end slack]
   puts $items [list hold [format %.3f $slack] [get_full_name [get_property $end endpoint]]]
-  if {$slack < $eco_hold_margin} {
+  if {$slack < 0} {
     incr hold_count
   }
   if {$hold_worst eq "" || $slack < $hold_worst} {
@@ -121,17 +121,21 @@ foreach port $ports {
     dict set slow_nets $name [list $slew $name]
   }
 }
+set slow_count 0
 dict for {net item} $slow_nets {
   lassign $item slew pin
   puts $items [list slew [format %.3f $slew] $net $pin]
+  if {$slew > $eco_slew_limit} {
+    incr slow_count
+  }
 }
 
 proc worst {slack} {
   expr {$slack eq "" ? "none" : [format %.3f $slack]}
 }
 puts $items [list summary $mode $corner hold_ends $hold_count worst_hold [worst $hold_worst] \
-  setup_ends $setup_count worst_setup [worst $setup_worst] slow_nets [dict size $slow_nets]]
+  setup_ends $setup_count worst_setup [worst $setup_worst] slow_nets $slow_count]
 puts $items end
 close $items
 file rename -force $report.new $report
-puts "eco timing $mode $corner: [dict size $slow_nets] slow nets, $hold_count hold ends, $setup_count setup ends"
+puts "eco timing $mode $corner: $slow_count slow nets, $hold_count hold ends, $setup_count setup ends"

@@ -121,14 +121,62 @@ proc dbu_point {x y} {
   list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# A partition's pin lies on its edge, far from the middle of the instance, so
+# the pin's own shapes give the place.
 proc pin_location {pin} {
   set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
   if {$iterm eq "NULL"} {
     set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
   } else {
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
   }
   dbu_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# KEPT OBJECTS
+# The flow keeps the pass-through repeaters, the port registers and the
+# clock gates, with the repeaters' nets, from repair. The ECO lets go of them
+# for one edit at a time and keeps them again after it.
+proc let_go {cells nets} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach cell $cells {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  foreach net $nets {
+    set object [$block findNet [get_full_name $net]]
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  return $held
+}
+
+proc keep_again {held} {
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc take_out {cells} {
+  if {[llength $cells] == 0} {
+    return
+  }
+  set pins [get_pins -of_objects $cells]
+  set nets [get_nets -of_objects $pins]
+  set held [let_go [concat $cells [get_cells -of_objects [get_pins -of_objects $nets]]] $nets]
+  remove_buffers {*}$cells
+  keep_again $held
+}
+
+proc net_kept {name} {
+  set net [[ord::get_db_block] findNet $name]
+  expr {$net ne "NULL" && [$net isDoNotTouch]}
 }
 
 # ROW SPACE
@@ -211,9 +259,12 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set def [file join $work round$round.def]
   write_def $def
   set found [time_layout $def round$round]
-  set hold_misses [failing $found hold $eco_hold_margin]
+  # An end or net is mended once it breaks the limit itself, and the repair
+  # then aims past the limit by the margin. Ends that merely drift below the
+  # margin as neighbours are routed again cost no cells.
+  set hold_misses [failing $found hold 0]
   set setup_misses [failing $found setup $eco_setup_margin]
-  set slow_nets [dict get $found slew]
+  set slow_nets [dict filter [dict get $found slew] script {net item} {expr {[lindex $item 0] > $eco_slew_limit}}]
   puts "eco round $round: [dict size $hold_misses] hold ends, [dict size $setup_misses] setup ends,\
     [dict size $slow_nets] slow nets"
   if {[dict size $hold_misses] + [dict size $setup_misses] + [dict size $slow_nets] == 0 || $round > $eco_rounds} {
@@ -265,7 +316,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
         }
       }
       if {[llength $cells] > 0} {
-        remove_buffers {*}[lsort -unique $cells]
+        take_out [lsort -unique $cells]
         incr removed [llength [lsort -unique $cells]]
         lappend setup_bound $pin
       }
@@ -306,7 +357,10 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
         continue
       }
       foreach faster [lrange {L SL} [expr {$vt eq "R" ? 0 : 1}] end] {
-        if {[catch {replace_cell $cell ${stem}_ASAP7_75t_$faster}]} {
+        set held [let_go [list $cell] {}]
+        set failed [catch {replace_cell $cell ${stem}_ASAP7_75t_$faster}]
+        keep_again $held
+        if {$failed} {
           break
         }
         if {![dict exists $resized $inst]} {
@@ -332,6 +386,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   # the margin is taken back.
   set slew_aim [expr {$eco_slew_limit - $eco_slew_margin}]
   map_rows
+  set round_moving {}
   set sized 0
   set buffered 0
   dict for {name item} $slow_nets {
@@ -361,7 +416,13 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
         }
         set tried 0
         foreach candidate $candidates {
-          if {![fits_in_place $inst $candidate] || [catch {replace_cell $cell $candidate}]} {
+          if {![fits_in_place $inst $candidate]} {
+            continue
+          }
+          set held [let_go [list $cell] {}]
+          set failed [catch {replace_cell $cell $candidate}]
+          keep_again $held
+          if {$failed} {
             continue
           }
           set tried 1
@@ -374,7 +435,35 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
           }
         }
         if {$tried && !$done} {
+          set held [let_go [list $cell] {}]
           replace_cell $cell $master
+          keep_again $held
+        }
+
+        # A net that may not be buffered, being kept or ending at ports only,
+        # lets its driver grow where it does not fit, and the legalizer moves
+        # that driver to the nearest room, a fixed one too.
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set movable [expr {[[$block findInst $inst] getPlacementStatus] in {PLACED FIXED}}]
+        if {!$done && $movable && ([net_kept $name] || [llength $loads] == 0)} {
+          foreach candidate $candidates {
+            set held [let_go [list $cell] {}]
+            set failed [catch {replace_cell $cell $candidate}]
+            keep_again $held
+            if {$failed} {
+              continue
+            }
+            if {[get_property $driver slack_max] >= $setup_floor && [net_slew $net] <= $slew_aim} {
+              set done 1
+              lappend round_moving $inst
+              break
+            }
+          }
+          if {!$done} {
+            set held [let_go [list $cell] {}]
+            replace_cell $cell $master
+            keep_again $held
+          }
         }
       }
       if {$done} {
@@ -387,7 +476,9 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
         continue
       }
       set origin [pin_location $driver]
+      set from_partition [[[$block findInst $inst] getMaster] isBlock]
     } else {
+      set from_partition 0
       set setup_floor {}
       set origin [pin_location [lindex [get_ports -of_objects $net] 0]]
     }
@@ -406,26 +497,31 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     }
     set target [list [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}] \
                      [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]]
-    # A clock gate is dont_touch, which also refuses a buffer before its
-    # enable pins. The gate itself stays as it is.
-    set held {}
-    foreach load $far {
-      set cell [get_property [lindex $load 0] instance]
-      if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} {
-        unset_dont_touch $cell
-        lappend held $cell
+    set place [route_middle $name $origin $target]
+
+    # A partition's output can be neither sized nor moved, so its whole net
+    # takes a buffer right at the pin, once.
+    if {$from_partition} {
+      if {[llength $loads] == 1 && [string match eco_slew* [get_full_name [get_property [lindex $loads 0 0] instance]]]} {
+        continue
       }
+      set far $loads
+      set place $origin
     }
+    # A kept net is only ever sized, since a buffer over a slice would be
+    # pushed into some far channel.
+    if {[net_kept $name]} {
+      continue
+    }
+    set held [let_go [lmap load $far {get_property [lindex $load 0] instance}] {}]
     set failed [catch {insert_buffer -buffer_cell $slew_buffer -load_pins [lmap load $far {lindex $load 0}] \
-                         -location [route_middle $name $origin $target] -buffer_name eco_slew -net_name eco_slew} new]
-    foreach cell $held {
-      set_dont_touch $cell
-    }
+                         -location $place -buffer_name eco_slew -net_name eco_slew} new]
+    keep_again $held
     if {$failed} {
       continue
     }
     if {$setup_floor ne "" && [get_property $driver slack_max] < $setup_floor} {
-      remove_buffers $new
+      take_out $new
       continue
     }
     incr buffered
@@ -441,17 +537,17 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set hold_left {}
   foreach item [lsort -real -index 1 [lmap {pin slack} $hold_ends {list $pin $slack}]] {
     lassign $item pin slack
-    if {$pin in $setup_bound} {
-      lappend hold_left $pin
-      continue
-    }
     set base [dict get $hold_base $pin]
     set now [end_slack $pin min fast]
     if {$base eq "" || $now eq ""} {
       continue
     }
     set predicted [expr {$slack + $now - $base}]
-    if {$predicted >= $eco_hold_margin} {
+    if {$predicted >= 0} {
+      continue
+    }
+    if {$pin in $setup_bound} {
+      lappend hold_left $pin
       continue
     }
     set setup_list [expr {[dict exists $found setup $pin] ? [dict get $found setup $pin] : $eco_setup_window}]
@@ -462,8 +558,11 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       set kept ""
       foreach cell $eco_hold_cells {
         if {$kept eq ""} {
-          if {[catch {insert_buffer -buffer_cell $cell -load_pins $object -location [pin_location $object] \
-                        -buffer_name eco_hold -net_name eco_hold} new]} {
+          set held [let_go [get_cells -quiet -of_objects $object] [get_nets -quiet -of_objects $object]]
+          set failed [catch {insert_buffer -buffer_cell $cell -load_pins $object -location [pin_location $object] \
+                               -buffer_name eco_hold -net_name eco_hold} new]
+          keep_again $held
+          if {$failed} {
             break
           }
           set kept $new
@@ -475,7 +574,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
         if {$setup < $eco_setup_margin} {
           set index [lsearch -exact $eco_hold_cells $cell]
           if {$index == 0} {
-            remove_buffers $kept
+            take_out $kept
             set kept ""
           } else {
             replace_cell $kept [lindex $eco_hold_cells [expr {$index - 1}]]
@@ -502,9 +601,8 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   }
 
   # LEGALIZE
-  # Only new cells move: every other cell, the resized ones too, which were
-  # sized only where they fit, is locked for the legalizer and set free again
-  # after it.
+  # Only new cells and the drivers that grew where they did not fit move:
+  # every other cell is locked for the legalizer and set free again after it.
   set changed [dict create]
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
@@ -514,9 +612,18 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   foreach name $round_resized {
     dict set changed $name 1
   }
+  set fixed {}
+  foreach name $round_moving {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "FIXED"} {
+      $inst setPlacementStatus PLACED
+      lappend fixed $inst
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]
+        && [lsearch -exact $round_moving [$inst getName]] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -524,6 +631,9 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $fixed {
+    $inst setPlacementStatus FIXED
   }
 
   # ROUTE
