@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries {slow fast}
-read_db [file join $build_dir 9_detail_route.odb]
+read_db [file join $build_dir 9_post_route.odb]
 
 # FINAL DATABASE
 # Extraction drops the router's patches from the database, so the database,

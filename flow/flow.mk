@@ -12,6 +12,10 @@ BUILD_ROOT   ?= build
 
 FLOW_COMMON := flow/common.tcl flow/settings/partitions.tcl
 
+# The post-route repair times each mode and corner in a session of its own on
+# the sign-off extraction, and mends only the ends below its margins.
+POST_ROUTE_SCRIPTS := flow/eco_common.tcl flow/eco_timing.tcl flow/eco_extract.tcl
+
 $(foreach level,$(FLOW_LEVELS),\
   $(eval NETLIST_$(level) ?= $(BUILD_ROOT)/$(level)/synth/$(level).v)\
   $(eval SDC_$(level) ?= $(BUILD_ROOT)/$(level)/synth/$(level)_func.sdc))
@@ -85,8 +89,16 @@ $(call flow_stage,$(1),8_global_route,global_route.tcl,\
   $(BUILD_ROOT)/$(1)/7_cts.odb $(SDC_$(1)) flow/hold.tcl,,hold.tcl)
 $(call flow_stage,$(1),9_detail_route,detail_route.tcl,\
   $(BUILD_ROOT)/$(1)/8_global_route.odb $(SDC_$(1)))
+$(call flow_stamp,$(1),9_post_route,post_route_eco.tcl,\
+  $(BUILD_ROOT)/$(1)/9_detail_route.odb $(SDC_$(1)) $(POST_ROUTE_SCRIPTS))
+
+$(BUILD_ROOT)/$(1)/9_post_route.odb: $(BUILD_ROOT)/$(1)/9_post_route.inputs
+	@echo "$(1): 9_post_route"
+	@$(flow_env) ECO_INPUT=$(BUILD_ROOT)/$(1)/9_detail_route.odb ECO_OUTPUT=$(BUILD_ROOT)/$(1)/9_post_route \
+	  $(PNR) flow/post_route_eco.tcl > $(BUILD_ROOT)/$(1)/9_post_route.log 2>&1 \
+	  || { tail -n 30 $(BUILD_ROOT)/$(1)/9_post_route.log; exit 1; }
 $(call flow_stage,$(1),10_finish,finish.tcl,\
-  $(BUILD_ROOT)/$(1)/9_detail_route.odb $(SDC_$(1)),final.odb)
+  $(BUILD_ROOT)/$(1)/9_post_route.odb $(SDC_$(1)),final.odb)
 
 $(BUILD_ROOT)/$(1)/final.def: $(BUILD_ROOT)/$(1)/final.odb
 
@@ -116,7 +128,7 @@ PICTURE_STAGE ?= final
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # TARGETS FOR LEVEL
-.PHONY: floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish
+.PHONY: floorplan pdn scan_swap global_place scan_stitch place cts global_route route post_route finish
 .PHONY: views gds picture layout check_floorplan
 floorplan:    $(BUILD_ROOT)/$(LEVEL)/1_floorplan.odb
 pdn:          $(BUILD_ROOT)/$(LEVEL)/2_pdn.odb
@@ -127,6 +139,7 @@ place:        $(BUILD_ROOT)/$(LEVEL)/6_detail_place.odb
 cts:          $(BUILD_ROOT)/$(LEVEL)/7_cts.odb
 global_route: $(BUILD_ROOT)/$(LEVEL)/8_global_route.odb
 route:        $(BUILD_ROOT)/$(LEVEL)/9_detail_route.odb
+post_route:   $(BUILD_ROOT)/$(LEVEL)/9_post_route.odb
 finish:       $(BUILD_ROOT)/$(LEVEL)/final.odb
 views:        $(BUILD_ROOT)/$(LEVEL)/views/$(LEVEL).lef \
               $(foreach corner,$(VIEW_CORNERS),$(BUILD_ROOT)/$(LEVEL)/views/$(LEVEL)_$(corner).lib)
