@@ -985,6 +985,73 @@ We aim the top's base share at 6% or below, so that the second stepping's
 repair stays below 7% with a point of room for the difference between the
 flow and sign-off and for the cells that legalization and routing add.
 
+Flow and sign-off timing
+------------------------
+
+Sign-off extracts the routed layout with the kit's per-cut via resistances
+and times each mode and corner in a session of its own. The flow's own
+extraction once priced every via at 0 ohm, and its repair sessions load the
+slow and fast corners together, which moves the port budgets' reference
+register (see above). Extraction now sets the via resistances. Hold at the
+top is repaired at the fast corner alone, and a post-route stage times each
+mode and corner alone on sign-off's extraction and repairs only the ends
+below its margins. The worst ends of run r06, as each reads them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 16 16 16
+
+   * - Level
+     - Check
+     - Worst end (sign-off)
+     - Flow, two corners (ps)
+     - Post-route stage (ps)
+     - Sign-off (ps)
+   * - order_slice
+     - setup, SS
+     - ``u_write_port.end_q``
+     - +28.9
+     - +25.9
+     - +25.9
+   * - order_slice
+     - hold, FF
+     - a head-prefetch scan input
+     - +10.8
+     - above its window
+     - +10.3
+   * - xbar
+     - setup, SS
+     - ``span_hold_q``
+     - +39.8
+     - +46.2
+     - +46.2
+   * - xbar
+     - hold, FF
+     - a skid-entry scan input
+     - +8.3
+     - above its window
+     - +8.1
+   * - quad_xbar
+     - setup, SS
+     - ``ds1_data`` outputs
+     - +35.2
+     - +66.4
+     - +66.4
+   * - quad_xbar
+     - hold, FF
+     - ``scan_in[19]`` into the crossbar
+     - -1.4
+     - +0.8
+     - +0.8
+
+The post-route stage reads what sign-off reads, so its hold margin of 1 ps
+covers only the nets that its own edits route anew. The two-corner figures
+differ by up to 31 ps. At the top's outputs the place-and-route timer takes
+the reference register's early arrival for setup where sign-off takes the
+late one. The partitions' differences of 3 to 6 ps were not traced. No margin
+is derived from the two-corner figures; they only steer the repair before
+routing.
+
 Clock gates
 -----------
 
