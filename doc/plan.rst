@@ -1340,6 +1340,163 @@ The span hold came after this choice. At a depth of 6 it brings a slice to
 12,066 cells (4,154 registers) and the crossbar to 16,513 cells (7,256
 registers), 1,067 cells more in all.
 
+Cells after routing
+-------------------
+
+The routed cells of run r06 by group, beside the synthesis netlist, come from
+``make cell-breakdown``. Registers keep their count, and their growth in area
+(303, 529 and 136 um2) is the scan flop. Repair buffers carry the names that
+repair gives them, and cells resized in place stay with their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Group (cells)
+     - order_slice synthesis
+     - order_slice routed
+     - xbar synthesis
+     - xbar routed
+     - quad_xbar synthesis
+     - quad_xbar routed
+   * - Logic
+     - 7,862
+     - 7,453
+     - 9,224
+     - 8,212
+     - 2,222
+     - 2,220
+   * - Registers
+     - 4,154
+     - 4,154
+     - 7,256
+     - 7,256
+     - 1,873
+     - 1,873
+   * - Clock tree
+     - 40
+     - 678
+     - 32
+     - 1,253
+     - 0
+     - 253
+   * - Port buffers
+     - 0
+     - 704
+     - 0
+     - 2,705
+     - 0
+     - 1,744
+   * - Setup repair buffers
+     - 0
+     - 3,119
+     - 0
+     - 5,580
+     - 0
+     - 663
+   * - Slew repair buffers
+     - 0
+     - 834
+     - 0
+     - 422
+     - 0
+     - 3,493
+   * - Hold cells
+     - 0
+     - 1,354
+     - 0
+     - 1,532
+     - 0
+     - 1,120
+   * - Tie cells
+     - 2
+     - 513
+     - 1
+     - 1
+     - 2
+     - 5
+   * - Other (remapped logic, wire-length buffers, pass-through repeaters)
+     - 0
+     - 103
+     - 0
+     - 391
+     - 0
+     - 1,904
+   * - Total
+     - 12,058
+     - 18,912
+     - 16,513
+     - 27,352
+     - 4,097
+     - 13,275
+
+In all, four slices, the crossbar and the top hold 116,275 cells after
+routing against about 108,000 estimated, though synthesis gave only 68,842.
+The estimate was wrong in its parts: the slice came to 18,912 against 19,000,
+but the crossbar to 27,352 against 21,000 and the top to 13,275 against
+11,000. The crossbar's growth is buffering at its 2,700 ports and setup repair
+of its wide skid-entry selects, and the top's is its port buffers, the
+pass-through repeaters and slew buffers. We take 19,000, 27,500 and 13,500 as
+the planned sizes from here on, 116,500 in all.
+
+Slew is repaired toward 80 ps with a margin of 33 ps below the 120 ps limit,
+for the second stepping. The slew buffers present after detailed placement,
+where slew is repaired at the 120 ps limit, are what the base needs; those
+added later are the most that the margin costs, since later stages also see
+better wire estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Slew buffers at placement (120 ps)
+     - Added later (margin, routing)
+   * - order_slice
+     - 231 (20.6 um2)
+     - 603 (55.9 um2)
+   * - xbar
+     - 364 (38.9 um2)
+     - 58 (6.8 um2)
+   * - quad_xbar
+     - 1,055 (90.2 um2)
+     - 2,438 (261.6 um2)
+
+At the top most slew buffers sit behind the slices' depth outputs (about 800)
+and the top's own output buffers (about 800), which drive the port load
+through the channel beside the slices, not along a wire that the floorplan
+could shorten. We did not find a long wire served by repair that a floorplan
+change would remove. Resizing in place is not separable by name: 1,656, 1,624
+and 753 logic cells were resized.
+
+Utilization is the area of the standard cells with taps, without fill and
+decap, plus the macros, over the core area, as the floorplan check and
+sign-off count it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Core (um2)
+     - After placement
+     - After routing
+     - Target
+   * - order_slice
+     - 9,541.3
+     - 50.1%
+     - 53.1%
+     - 52%
+   * - xbar
+     - 9,314.5
+     - 45.0%
+     - 50.3%
+     - 50%
+
+The slice's routed figure stands 1.1 points above its target, inside the 4
+points that the floorplan check allows. Its outline is frozen with the RTL, so
+the target is read as the placed figure and the routed one is reported.
+
 RTL freeze
 ==========
 
