@@ -1434,9 +1434,9 @@ In all, four slices, the crossbar and the top hold 116,275 cells after
 routing against about 108,000 estimated, though synthesis gave only 68,842.
 The estimate was wrong in its parts: the slice came to 18,912 against 19,000,
 but the crossbar to 27,352 against 21,000 and the top to 13,275 against
-11,000. The crossbar's growth is buffering at its 2,700 ports and setup repair
-of its wide skid-entry selects, and the top's is its port buffers, the
-pass-through repeaters and slew buffers. We take 19,000, 27,500 and 13,500 as
+11,000. The crossbar's growth is mostly port buffers (2,705) and setup repair
+buffers (5,580), and the top's is its port buffers, the pass-through repeaters
+and slew buffers. We take 19,000, 27,500 and 13,500 as
 the planned sizes from here on, 116,500 in all.
 
 Slew is repaired toward 80 ps with a margin of 33 ps below the 120 ps limit,
@@ -1462,11 +1462,10 @@ better wire estimates:
      - 1,055 (90.2 um2)
      - 2,438 (261.6 um2)
 
-At the top most slew buffers sit behind the slices' depth outputs (about 800)
-and the top's own output buffers (about 800), which drive the port load
-through the channel beside the slices, not along a wire that the floorplan
-could shorten. We did not find a long wire served by repair that a floorplan
-change would remove. Resizing in place is not separable by name: 1,656, 1,624
+At the top the slew buffers sit behind setup repair buffers (987), the top's
+own output buffers (801) and the slices' depth outputs (about 790). We traced
+them by driver only and did not find a long wire among them that a floorplan
+change would remove, so none was shortened. Resizing in place is not separable by name: 1,656, 1,624
 and 753 logic cells were resized.
 
 Utilization is the area of the standard cells with taps, without fill and
