@@ -14,6 +14,7 @@ set eco_defaults {
   eco_setup_window     150
   eco_slew_limit       120
   eco_slew_margin      3
+  eco_short_net        10
   eco_hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   eco_rounds           6
   eco_threads          8

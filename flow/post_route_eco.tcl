@@ -179,6 +179,21 @@ proc net_kept {name} {
   expr {$net ne "NULL" && [$net isDoNotTouch]}
 }
 
+# A larger driver loads its own inputs more, so sizing must not take the nets
+# before it past the aim, or past where they already were.
+proc input_slews {cell} {
+  lmap pin [get_pins -of_objects $cell -filter "direction == input"] {get_property $pin slew_max}
+}
+
+proc inputs_hold {cell before aim} {
+  foreach slew [input_slews $cell] limit $before {
+    if {$slew > max($aim, $limit)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # ROW SPACE
 # The rows' occupied spans, so that a driver is only sized up where the larger
 # cell fits at the same origin.
@@ -415,6 +430,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
           }
         }
         set tried 0
+        set feeding [input_slews $cell]
         foreach candidate $candidates {
           if {![fits_in_place $inst $candidate]} {
             continue
@@ -426,7 +442,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
             continue
           }
           set tried 1
-          if {[get_property $driver slack_max] < $setup_floor} {
+          if {[get_property $driver slack_max] < $setup_floor || ![inputs_hold $cell $feeding $slew_aim]} {
             break
           }
           if {[net_slew $net] <= $slew_aim} {
@@ -453,7 +469,8 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
             if {$failed} {
               continue
             }
-            if {[get_property $driver slack_max] >= $setup_floor && [net_slew $net] <= $slew_aim} {
+            if {[get_property $driver slack_max] >= $setup_floor && [net_slew $net] <= $slew_aim
+                && [inputs_hold $cell $feeding $slew_aim]} {
               set done 1
               lappend round_moving $inst
               break
@@ -498,6 +515,13 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     set target [list [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}] \
                      [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]]
     set place [route_middle $name $origin $target]
+
+    # On a short net the load, not the wire, slows a small driver, so the
+    # buffer stands beside the driver and takes every load.
+    if {$reach < $eco_short_net} {
+      set far $loads
+      set place $origin
+    }
 
     # A partition's output can be neither sized nor moved, so its whole net
     # takes a buffer right at the pin, once.
