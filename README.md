@@ -103,8 +103,11 @@ pictures, Verilator, KLayout) come from the machine.
 | `make model` | the protocol models (outside CI) |
 | `make check-scan check-xstate check-shares check-flat-timing` | the project's own checks of the final databases |
 | `make r5` | each level's routed base timed with the second stepping's figures |
+| `make eco` | the second stepping by ECO on each level's routed base, into build/s2/ (partitions first; `make eco-LEVEL` for one) |
+| `make eco-count` | cells added, resized and moved by the ECO against 3% of each level's cells, and the hold cells' share |
 | `make signoff` | every level to GDS, sign-off of each, the own checks and the R5 run (`RECORD=1` writes runs/signoff.csv) |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
+| `signoff run signoff/LEVEL_s2.toml` | sign-off of a level's second stepping |
 
 `build/` holds every built file and is not committed.
 
@@ -120,5 +123,6 @@ pictures, Verilator, KLayout) come from the machine.
 | tools/ | everything that names a tool of the flow |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification and notes |
+| eco/ | the second stepping's constraints, settings and make include |
 | runs/ | run table, records and pictures |
 | tests/cases/ | test inputs written by the project |
