@@ -104,8 +104,11 @@ pictures, Verilator, KLayout) come from the machine.
 | `make check-scan check-xstate check-shares check-flat-timing` | the project's own checks of the final databases |
 | `make r5` | each level's routed base timed with the second stepping's figures, and the ECO that it needs projected against 3% of the instances and 8% of cell area in hold cells |
 | `make cell-breakdown` | each level's cells by group after synthesis and after routing, and the partitions' utilization, as tables in build/cell_breakdown.rst |
+| `make eco` | the second stepping by ECO on each level's routed base, into build/s2/ (partitions first; `make eco-LEVEL` for one) |
+| `make eco-count` | cells added, resized and moved by the ECO against 3% of each level's cells, and the hold cells' share |
 | `make signoff` | every level to GDS, sign-off of each, the own checks and the R5 run (`RECORD=1` writes runs/signoff.csv) |
 | `signoff run signoff/LEVEL.toml` | sign-off of a level |
+| `signoff run signoff/LEVEL_s2.toml` | sign-off of a level's second stepping |
 
 `build/` holds every built file and is not committed.
 
@@ -121,5 +124,6 @@ pictures, Verilator, KLayout) come from the machine.
 | tools/ | everything that names a tool of the flow |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification and notes |
+| eco/ | the second stepping's constraints, settings and make include |
 | runs/ | run table, records and pictures |
 | tests/cases/ | test inputs written by the project |
