@@ -13,7 +13,7 @@ extract_for_timing views/$corner
 # CONSTRAINTS WITHOUT DRIVERS
 # A driving cell on the clock port would be counted into every arc of the
 # timing model, so the view is timed from a copy without set_driving_cell.
-set copy [file join $view_dir ${level}_views.sdc]
+set copy [file join $view_dir ${level}_${corner}_views.sdc]
 set out [open $copy w]
 foreach sdc $::env(SDC_FILES) {
   set in [open $sdc]
