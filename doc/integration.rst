@@ -503,8 +503,8 @@ the first stepping followed by ``eco/stepping2.sdc``.
    :widths: 40 30 30
 
    * - Figure
-     - First stepping (r05)
-     - Second stepping
+     - First stepping (r06)
+     - Second stepping (r07)
    * - hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -513,29 +513,39 @@ the first stepping followed by ``eco/stepping2.sdc``.
      - 80 ps
    * - instances added or resized (order_slice, xbar, quad_xbar)
      - none
-     - r06
-   * - setup slack at SS from the hand-off (order_slice, xbar, quad_xbar)
-     - +38.6, +39.8, +20.7 ps
-     - r06
-   * - hold slack at FF from the hand-off (order_slice, xbar, quad_xbar)
-     - +8.4, +8.7, -2.7 ps
-     - r06
+     - 268, 11, 114 (limits 567, 820, 398)
+   * - setup slack at SS, sign-off (order_slice, xbar, quad_xbar)
+     - +25.9, +46.2, +66.4 ps
+     - +31.3, +46.2, +66.4 ps (the ECO's own timing)
+   * - hold slack at FF, sign-off (order_slice, xbar, quad_xbar)
+     - +10.3, +8.1, +0.8 ps
+     - +2.5, +2.8, +0.06 ps (the ECO's own timing)
+   * - setup slack at SS from the hand-off
+     - +28.1, +39.8, +30.4 ps
+     - +34.6, +39.8, +23.2 ps
+   * - hold slack at FF from the hand-off
+     - +10.8, +8.7, -0.4 ps
+     - +2.3, +4.0, +0.6 ps
    * - mean arrival of ``clk`` at the top, SS and FF
-     - 357.2, 230.0 ps
-     - r06
+     - 338.5, 219.3 ps
+     - the same (the tree is frozen)
    * - ``clk`` reference pin of the top
-     - ``u_raster_link3.data_q[127]``
-     - r06
-   * - sign-off verdict of ``quad_xbar``
-     - open, one hold end at -0.53 ps
-     - r06
+     - ``u_raster_link3.data_q[37]``
+     - the same
+   * - sign-off verdict
+     - SIGNOFF PASS at every level
+     - not signed off: slew above 80 ps on two pins of the slice and at
+       most eight nets of the top (signoff/pending)
 
-Cells marked r06 are filled in from the second stepping's run. When the first
-stepping's routed layout was timed with the second's figures (run r05), 226
-endpoints and data nets failed in ``order_slice`` against 566 that the ECO may
-change, 9 against 820 in ``xbar`` and 274 against 419 in ``quad_xbar``. The
-Liberty views of each stepping are written from its own layout, and its SDC
-carries its own figures.
+The hand-off figures are timed by the place-and-route tool on the hand-off
+files. At the top's outputs that timer takes the reference register's early
+arrival for setup where sign-off takes the late one, and its extraction reads
+hold about 1 ps lower than sign-off's, so sign-off's figures rule. When the
+first stepping's routed layout was timed with the second's figures (the R5
+run of r06), the projected ECO changes stayed within 3% at every level and
+the top's hold cells at 5.61% of its cell area. The Liberty views of each
+stepping are written from its own layout, and its SDC carries its own
+figures.
 
 The macro views inside the slices come from the ASAP7 kit's
 ``fakeregfile_128x64``, whose Liberty has a typical view only, so timing and

@@ -978,7 +978,7 @@ the fast corner alone, after the clock tree and after global route. The
 global route's estimate reads hold about 7 ps worse than the routed layout at
 the inputs, so the margin there is -2 ps, which leaves the inputs about 5 ps
 above sign-off's limit, the second stepping's extra uncertainty. The hold
-cells fell from 7.31% to 5.60% of the cell area, and the second stepping's
+cells fell from 7.31% to 5.61% of the cell area, and the second stepping's
 projection from 7.70% to 5.61% (see Second stepping).
 
 We aim the top's base share at 6% or below, so that the second stepping's

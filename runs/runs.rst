@@ -131,6 +131,72 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - 13,988
      - 1,717.8 top cells only
+   * - r06
+     - 27614db
+     - order_slice
+     - sign-off (PASS)
+     - +25.9
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 18,912
+     - 2,765.3
+   * - r06
+     - 27614db
+     - xbar
+     - sign-off (PASS)
+     - +46.2
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 27,352
+     - 4,612.5
+   * - r06
+     - 27614db
+     - quad_xbar
+     - sign-off (PASS)
+     - +66.4
+     - 0
+     - +0.84
+     - none
+     - 0
+     - 13,275
+     - 1,735.7 top cells only
+   * - r07
+     - 32dbd73, ECO
+     - order_slice
+     - second stepping (FAIL: electrical)
+     - +31.3
+     - 0
+     - +2.5 (10 ps)
+     - none
+     - 0
+     - 19,082
+     - see r07
+   * - r07
+     - 32dbd73, ECO
+     - xbar
+     - second stepping
+     - +46.2
+     - 0
+     - +2.8 (10 ps)
+     - none
+     - 0
+     - 27,361
+     - see r07
+   * - r07
+     - 32dbd73, ECO
+     - quad_xbar
+     - second stepping (open: slew)
+     - +66.4
+     - 0
+     - +0.06 (10 ps)
+     - none
+     - 0
+     - 13,289
+     - see r07
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -139,3 +205,5 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r03_placement.rst: every level through detailed placement
 - r04_signoff.rst: every level routed and signed off whole
 - r05_signoff.rst: the second review's fixes, and sign-off of every level
+- r06_signoff.rst: the first stepping closed at every level in one whole run
+- r07_eco.rst: the second stepping by ECO on the first stepping's routed base

@@ -1,31 +1,31 @@
 name,figure,value
 order_slice,bench_slice_quads_per_cycle,1
-order_slice,cell_area_um2,2767.91
+order_slice,cell_area_um2,2765.34
 order_slice,core_area_um2,9541.33
 order_slice,die_area_um2,9783.24
 order_slice,excepted_endpoints,0
 order_slice,exceptions,2
-order_slice,hold_slack_ns,0.008805
+order_slice,hold_slack_ns,0.010285
 order_slice,period_ns,0.943
-order_slice,power_mw,29.993
-order_slice,setup_slack_ns,0.03484
+order_slice,power_mw,29.9839
+order_slice,setup_slack_ns,0.025894
 order_slice,synth_cells,12058
 order_slice,timed_endpoints,18340
-order_slice,wire_length_um,182075
+order_slice,wire_length_um,182499
 quad_xbar,bench_slice_quads_per_cycle,1
-quad_xbar,cell_area_um2,1717.8
+quad_xbar,cell_area_um2,1735.75
 quad_xbar,core_area_um2,57159.2
 quad_xbar,die_area_um2,59256.9
 quad_xbar,excepted_endpoints,584
 quad_xbar,exceptions,10
-quad_xbar,hold_slack_ns,-0.000529
+quad_xbar,hold_slack_ns,0.000844
 quad_xbar,max_delays_ns,10.943
 quad_xbar,period_ns,0.943
-quad_xbar,power_mw,148.595
-quad_xbar,setup_slack_ns,0.057411
+quad_xbar,power_mw,148.538
+quad_xbar,setup_slack_ns,0.066384
 quad_xbar,synth_cells,4097
 quad_xbar,timed_endpoints,15237
-quad_xbar,wire_length_um,295492
+quad_xbar,wire_length_um,300388
 xbar,bench_slice_quads_per_cycle,1
 xbar,cell_area_um2,4612.46
 xbar,core_area_um2,9314.52

@@ -117,10 +117,10 @@ load_ff = 5.0
 
 # FROZEN DESIGN
 # The ECO starts from the first stepping's routed layout, which sign-off reads
-# as DEF. Three output buffers, whose nets end at a port alone, grew where
-# they did not fit and were legalized.
+# as DEF. One slew buffer behind a slice output grew where it did not fit and
+# was legalized (r07).
 [frozen]
 start = "build/quad_xbar/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["output8006", "output8155", "output8158"]
-reason = "the second stepping's ECO adds and resizes cells on the first stepping's routed layout, and three output buffers that drive only a port grew where they did not fit and were moved by legalization"
+except = ["load_slew12216"]
+reason = "the second stepping's ECO adds and resizes cells on the first stepping's routed layout, and one slew buffer behind a slice output (load_slew12216) grew where it did not fit and was moved 24.8 um by legalization"
