@@ -115,6 +115,9 @@ SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 # The layout scripts keep to OpenROAD's commands. Layouts pass to other tools as DEF.
 PNR_THREADS ?= 8
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -exit
+# $(call PNR_AT,N): the same at a thread count of its own, for a stage whose
+# result is pinned to N whatever PNR_THREADS is.
+PNR_AT = $(LAYPNR) -threads $(1) -exit
 
 # EQUIVALENCE OF THE PLACED NETLIST
 # The netlist written from a layout checkpoint with scan flops swapped in and
