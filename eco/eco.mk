@@ -5,6 +5,9 @@ ECO_ROOT     := $(BUILD_ROOT)/s2
 ECO_SETTINGS ?= eco/settings.tcl
 ECO_SDC      := eco/stepping2.sdc
 ECO_TIMER    ?= openroad -no_splash
+# The ECO routes at a thread count of its own, so that it repeats exactly
+# whatever the first stepping's layout ran at.
+ECO_THREADS  := 4
 ECO_SCRIPTS  := flow/post_route_eco.tcl flow/eco_common.tcl flow/eco_timing.tcl flow/eco_extract.tcl
 
 PARTITION_VIEWS_S2_quad_xbar := $(foreach part,$(PARTITIONS_quad_xbar),\
@@ -31,7 +34,7 @@ $(call eco_stamp,$(1),eco,$(BUILD_ROOT)/$(1)/final.odb $(ECO_SCRIPTS) $(ECO_SETT
 $(ECO_ROOT)/$(1)/final.odb: $(ECO_ROOT)/$(1)/eco.inputs
 	@echo "$(1): second stepping ECO"
 	@$(call eco_env,$(1)) ECO_INPUT=$(BUILD_ROOT)/$(1)/final.odb ECO_OUTPUT=$(ECO_ROOT)/$(1)/final \
-	  $(PNR) flow/post_route_eco.tcl > $(ECO_ROOT)/$(1)/eco.log 2>&1 \
+	  $(call PNR_AT,$(ECO_THREADS)) flow/post_route_eco.tcl > $(ECO_ROOT)/$(1)/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_ROOT)/$(1)/eco.log; exit 1; }
 	@grep -E '^eco round' $(ECO_ROOT)/$(1)/eco.log
 

@@ -79,46 +79,52 @@ foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpo
 }
 
 # DATA TRANSITIONS
-# The clock network keeps the constraints' own limit. A net is listed once,
-# at its slowest pin, with its driver.
+# The limit check itself lists the pins, so that a pin counts as data or as
+# clock network just as it does in sign-off: a pin of the clock network can
+# carry the data limit too (the macro clock branch, whose macro pins take the
+# clock as data). The data limit is set to the aim for the listing. Pins of
+# the clock network are listed apart, since the tree is frozen. A net is
+# listed once, at its slowest pin.
 set slew_limit [expr {$eco_slew_limit - $eco_slew_margin}]
 set slow_nets [dict create]
-if {$corner ne "slow"} {
-  set pins {}
-  set ports {}
-} else {
-  set pins [get_pins -hierarchical *]
-  set ports [get_ports *]
-}
-foreach pin $pins {
-  if {[sta::is_clock $pin]} {
-    continue
+set clock_pins [dict create]
+if {$corner eq "slow"} {
+  set_max_transition $slew_limit -data_path [all_clocks]
+  with_output_to_variable listing {
+    report_check_types -max_slew -violators -max_count 100000000 -no_line_splits -digits 3
   }
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $slew_limit} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    continue
-  }
-  set name [get_full_name $net]
-  if {![dict exists $slow_nets $name] || $slew > [lindex [dict get $slow_nets $name] 0]} {
-    dict set slow_nets $name [list $slew [get_full_name $pin]]
-  }
-}
-foreach port $ports {
-  set pin [sta::get_port_pin $port]
-  if {[sta::is_clock $pin]} {
-    continue
-  }
-  set slew [get_property $port slew_max]
-  if {$slew eq "" || $slew <= $slew_limit} {
-    continue
-  }
-  set name [get_full_name $port]
-  if {![dict exists $slow_nets $name] || $slew > [lindex [dict get $slow_nets $name] 0]} {
-    dict set slow_nets $name [list $slew $name]
+  foreach line [split $listing \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|Pin\s+Limit|-+)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
+      fail "unparsed line of the slew check: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        fail "the slew check lists $name, which is neither pin nor port"
+      }
+      set pin [sta::get_port_pin $port]
+      set net_name $name
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      set net_name [get_full_name $net]
+    }
+    if {[sta::is_clock $pin]} {
+      if {$slew > $eco_slew_limit} {
+        dict set clock_pins $name $slew
+      }
+      continue
+    }
+    if {![dict exists $slow_nets $net_name] || $slew > [lindex [dict get $slow_nets $net_name] 0]} {
+      dict set slow_nets $net_name [list $slew $name]
+    }
   }
 }
 set slow_count 0
@@ -129,13 +135,18 @@ dict for {net item} $slow_nets {
     incr slow_count
   }
 }
+dict for {pin slew} $clock_pins {
+  puts $items [list clock_slew [format %.3f $slew] $pin]
+}
 
 proc worst {slack} {
   expr {$slack eq "" ? "none" : [format %.3f $slack]}
 }
 puts $items [list summary $mode $corner hold_ends $hold_count worst_hold [worst $hold_worst] \
-  setup_ends $setup_count worst_setup [worst $setup_worst] slow_nets $slow_count]
+  setup_ends $setup_count worst_setup [worst $setup_worst] slow_nets $slow_count \
+  slow_clock_pins [dict size $clock_pins]]
 puts $items end
 close $items
 file rename -force $report.new $report
-puts "eco timing $mode $corner: $slow_count slow nets, $hold_count hold ends, $setup_count setup ends"
+puts "eco timing $mode $corner: $slow_count slow nets, [dict size $clock_pins] slow clock pins,\
+  $hold_count hold ends, $setup_count setup ends"

@@ -46,7 +46,7 @@ proc time_layout {def tag} {
     }
   }
 
-  set found [dict create hold {} setup {} slew {} summary {}]
+  set found [dict create hold {} setup {} slew {} clock_slew {} summary {}]
   foreach {session channel} $sessions {
     set stream [open [file join $dir $session.txt]]
     set lines [split [string trim [read $stream]] \n]
@@ -67,6 +67,10 @@ proc time_layout {def tag} {
           if {![dict exists $found slew $net] || $slew > [lindex [dict get $found slew $net] 0]} {
             dict set found slew $net [list $slew $pin]
           }
+        }
+        clock_slew {
+          lassign $line kind slew pin
+          dict set found clock_slew $pin $slew
         }
         summary {
           dict lappend found summary [lrange $line 1 end]
@@ -281,7 +285,11 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set setup_misses [failing $found setup $eco_setup_margin]
   set slow_nets [dict filter [dict get $found slew] script {net item} {expr {[lindex $item 0] > $eco_slew_limit}}]
   puts "eco round $round: [dict size $hold_misses] hold ends, [dict size $setup_misses] setup ends,\
-    [dict size $slow_nets] slow nets"
+    [dict size $slow_nets] slow nets, [dict size [dict get $found clock_slew]] slow clock pins"
+  # The tree is frozen, so a clock pin over the limit is left to the base.
+  dict for {pin slew} [dict get $found clock_slew] {
+    puts "eco round $round: clock pin $pin at $slew ps, which only the base can mend"
+  }
   if {[dict size $hold_misses] + [dict size $setup_misses] + [dict size $slow_nets] == 0 || $round > $eco_rounds} {
     break
   }
@@ -407,6 +415,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   dict for {name item} $slow_nets {
     set net [get_nets -quiet $name]
     if {$net eq ""} {
+      puts "eco round $round: slew left on $name: no such net in this session"
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -417,9 +426,11 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       set inst [get_full_name $cell]
       set master [get_property [get_lib_cells -of_objects $cell] name]
       set done 0
+      set sizable 0
       if {[regexp {^(BUF|INV)(x\w+)_ASAP7_75t_(R|L|SL)$} $master -> family drive vt]
           && [dict exists $drive_ladders $family]
           && [lsearch -exact [dict get $drive_ladders $family] $drive] >= 0} {
+        set sizable 1
         set ladder [dict get $drive_ladders $family]
         set candidates {}
         foreach size [lrange $ladder [lsearch -exact $ladder $drive] end] {
@@ -495,6 +506,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       set origin [pin_location $driver]
       set from_partition [[[$block findInst $inst] getMaster] isBlock]
     } else {
+      set sizable 1
       set from_partition 0
       set setup_floor {}
       set origin [pin_location [lindex [get_ports -of_objects $net] 0]]
@@ -510,6 +522,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     }
     set far [lmap load $loads {expr {[lindex $load 3] >= $reach / 2.0 ? $load : [continue]}}]
     if {[llength $far] == 0} {
+      puts "eco round $round: slew left on $name: no load to buffer"
       continue
     }
     set target [list [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}] \
@@ -517,8 +530,11 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     set place [route_middle $name $origin $target]
 
     # On a short net the load, not the wire, slows a small driver, so the
-    # buffer stands beside the driver and takes every load.
-    if {$reach < $eco_short_net} {
+    # buffer stands beside the driver and takes every load. So it does behind
+    # a driver that can't be sized (a register's output): a buffer for the far
+    # loads left the near ones on the weak driver, and every round then
+    # buffered the last round's buffer again (seven on one scan net).
+    if {$reach < $eco_short_net || !$sizable} {
       set far $loads
       set place $origin
     }
@@ -527,6 +543,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     # takes a buffer right at the pin, once.
     if {$from_partition} {
       if {[llength $loads] == 1 && [string match eco_slew* [get_full_name [get_property [lindex $loads 0 0] instance]]]} {
+        puts "eco round $round: slew left on $name: the partition's pin is buffered already"
         continue
       }
       set far $loads
@@ -535,6 +552,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     # A kept net is only ever sized, since a buffer over a slice would be
     # pushed into some far channel.
     if {[net_kept $name]} {
+      puts "eco round $round: slew left on $name: a kept net that no size served"
       continue
     }
     set held [let_go [lmap load $far {get_property [lindex $load 0] instance}] {}]
@@ -542,9 +560,11 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
                          -location $place -buffer_name eco_slew -net_name eco_slew} new]
     keep_again $held
     if {$failed} {
+      puts "eco round $round: slew left on $name: the buffer was refused: [lindex [split $new \n] 0]"
       continue
     }
     if {$setup_floor ne "" && [get_property $driver slack_max] < $setup_floor} {
+      puts "eco round $round: slew left on $name: a buffer would take setup below [format %.1f $setup_floor] ps"
       take_out $new
       continue
     }
