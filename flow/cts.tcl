@@ -164,6 +164,26 @@ if {[dict size $pairs] > 0} {
   lassign [centre $gates] spine_x
   insert_buffer -buffer_cell $macro_spine_cell -load_pins [clock_pins $gates] \
     -location [list $spine_x $macro_spine_y] -buffer_name macro_clock_spine -net_name macro_clock_spine
+  # With macro_spine_groups, the row's pairs are split from west to east into
+  # groups, and the spine drives a buffer at the middle of each group: one
+  # spine wire along the whole row gave the far pair's buffer 84 ps of slew at
+  # the slow corner. Spines of their own on the clock port gave the port's
+  # wire 114 ps instead.
+  if {[info exists macro_spine_groups] && $macro_spine_groups > 1} {
+    set ordered [lsort -real -index 1 [lmap {wrapper pair_gates} $pairs {
+      list $wrapper [lindex [centre $pair_gates] 0]
+    }]]
+    set per_group [expr {int(ceil([llength $ordered] / double($macro_spine_groups)))}]
+    for {set first 0} {$first < [llength $ordered]} {incr first $per_group} {
+      set group_gates {}
+      foreach item [lrange $ordered $first [expr {$first + $per_group - 1}]] {
+        lappend group_gates {*}[dict get $pairs [lindex $item 0]]
+      }
+      lassign [centre $group_gates] group_x
+      insert_buffer -buffer_cell $macro_spine_cell -load_pins [clock_pins $group_gates] \
+        -location [list $group_x $macro_spine_y] -buffer_name macro_clock_group -net_name macro_clock_group
+    }
+  }
   dict for {wrapper pair_gates} $pairs {
     insert_buffer -buffer_cell $macro_pair_cell -load_pins [clock_pins $pair_gates] \
       -location [centre $pair_gates] -buffer_name macro_clock_pair -net_name macro_clock_pair

@@ -58,7 +58,7 @@ set place_density 0.62
 
 # PORT BUFFERS
 set input_buffer  BUFx2_ASAP7_75t_R
-set output_buffer BUFx2_ASAP7_75t_R
+set output_buffer BUFx6f_ASAP7_75t_R   ;# drives a long net at the top, held to 80 ps
 
 # CLOCK TREE
 # SLVT buffers keep the insertion delay short, since the 5% derates on it
@@ -72,9 +72,9 @@ set clock_cluster_diameter 10
 
 # MACRO CLOCKS
 # Macro pins lead the registers that write them by macro_clock_lead at the
-# fast corner. Their branch leaves the clock port through a spine and a
-# buffer a macro pair, and the register tree's root waits behind delay
-# buffers.
+# fast corner. Their branch leaves the clock port through a spine, a buffer
+# for each half of the row and a buffer a macro pair, and the register tree's
+# root waits behind delay buffers.
 set macro_clock_pins      {rclk wclk}
 set macro_gate_cell       ICGx4_ASAP7_75t_SL
 set macro_spine_cell      BUFx24_ASAP7_75t_SL
@@ -84,6 +84,7 @@ set root_delay_cell       BUFx4_ASAP7_75t_R
 set macro_clock_lead      30
 set macro_clock_tolerance 6
 set macro_spine_y         22.0   ;# just below the macro row, um
+set macro_spine_groups    2      ;# spine branches, each for the pairs of half the row
 
 # REPAIR
 # Slew is repaired toward 80 ps and hold to 5 ps beyond the limits, where

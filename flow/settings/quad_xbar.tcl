@@ -71,7 +71,7 @@ set pass_inverter INVx4_ASAP7_75t_R
 # delay that it still needs once the output stage runs late (see below), which
 # is less than the largest hold cell would give as the port buffer.
 set input_buffer  BUFx2_ASAP7_75t_R
-set output_buffer BUFx2_ASAP7_75t_R
+set output_buffer BUFx4_ASAP7_75t_R   ;# the output ports' load, held to 80 ps
 
 # CLOCK TREE
 # SLVT buffers keep the insertion delay short, since the 5% derates on it
