@@ -178,6 +178,61 @@ proc take_out {cells} {
   keep_again $held
 }
 
+# The cells of the worst path through a pin are swapped to a faster
+# threshold at the same size, the slowest stage first, until the pin's setup
+# slack reaches the floor. Returns each swapped cell with its master before.
+proc speed_path_through {pin floor} {
+  set swaps {}
+  set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1 \
+                      -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    return $swaps
+  }
+  set stages {}
+  set last 0
+  foreach point [get_property $path points] {
+    set object [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {![sta::is_clock $object] && [get_property $object direction] eq "output"
+        && ![$object is_top_level_port]} {
+      lappend stages [list [get_property $object instance] [expr {$arrival - $last}]]
+    }
+    set last $arrival
+  }
+  foreach stage [lsort -real -decreasing -index 1 $stages] {
+    if {[get_property $pin slack_max] >= $floor} {
+      break
+    }
+    set cell [lindex $stage 0]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> stem vt]} {
+      continue
+    }
+    foreach faster [lrange {L SL} [expr {$vt eq "R" ? 0 : 1}] end] {
+      set held [let_go [list $cell] {}]
+      set failed [catch {replace_cell $cell ${stem}_ASAP7_75t_$faster}]
+      keep_again $held
+      if {$failed} {
+        break
+      }
+      lappend swaps [list $cell $master]
+      if {[get_property $pin slack_max] >= $floor} {
+        break
+      }
+    }
+  }
+  return $swaps
+}
+
+proc undo_swaps {swaps} {
+  foreach swap [lreverse $swaps] {
+    lassign $swap cell master
+    set held [let_go [list $cell] {}]
+    replace_cell $cell $master
+    keep_again $held
+  }
+}
+
 proc net_kept {name} {
   set net [[ord::get_db_block] findNet $name]
   expr {$net ne "NULL" && [$net isDoNotTouch]}
@@ -412,6 +467,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
   set round_moving {}
   set sized 0
   set buffered 0
+  set path_swaps 0
   dict for {name item} $slow_nets {
     set net [get_nets -quiet $name]
     if {$net eq ""} {
@@ -563,14 +619,31 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       puts "eco round $round: slew left on $name: the buffer was refused: [lindex [split $new \n] 0]"
       continue
     }
+    # A buffer that takes setup below the floor is kept only if faster
+    # thresholds on the worst path through the driver win the slack back.
     if {$setup_floor ne "" && [get_property $driver slack_max] < $setup_floor} {
-      puts "eco round $round: slew left on $name: a buffer would take setup below [format %.1f $setup_floor] ps"
-      take_out $new
-      continue
+      set swaps [speed_path_through $driver $setup_floor]
+      if {[get_property $driver slack_max] < $setup_floor} {
+        undo_swaps $swaps
+        puts "eco round $round: slew left on $name: a buffer would take setup below [format %.1f $setup_floor] ps,\
+          faster thresholds on its path too"
+        take_out $new
+        continue
+      }
+      foreach swap $swaps {
+        lassign $swap cell master
+        set inst [get_full_name $cell]
+        if {![dict exists $resized $inst]} {
+          dict set resized $inst $master
+        }
+        lappend round_resized $inst
+      }
+      incr path_swaps [llength $swaps]
     }
     incr buffered
   }
-  puts "eco round $round: slew drivers sized up $sized, buffered $buffered"
+  puts "eco round $round: slew drivers sized up $sized, buffered $buffered,\
+    cells swapped to a faster threshold for a buffer's delay $path_swaps"
 
   # HOLD
   # Each end that reads below the aim gets the smallest hold cell that lifts
