@@ -15,12 +15,13 @@ include eco/eco.mk
 test:
 	scripts/checks.sh
 
-# Every level to GDS, the sign-off command on each, the own checks and the R5 run.
+# Every level of both steppings to GDS, the sign-off command on each, the own
+# checks of both, the ECO count, the R5 run and the hand-off views.
 signoff:
 	scripts/signoff.sh
 
 help:
 	@echo "make test       checks that CI runs"
-	@echo "make signoff    layout, sign-off and own checks of every level (not in CI)"
+	@echo "make signoff    both steppings of every level: layout, ECO, sign-off, own checks, views (not in CI)"
 	@echo "make model      protocol models (not in CI)"
 	@echo "make eco        the second stepping by ECO on every level's routed base (not in CI)"

@@ -3,7 +3,7 @@
 # missing one fails its check.
 CHECK_LEVELS  := order_slice xbar quad_xbar
 CHECK_STAGE   ?= final
-CHECK_DIR     := build/checks
+CHECK_DIR     ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_SECONDS ?= 600
 CHECK_PYTHON  ?= python3 -B
@@ -45,7 +45,7 @@ check-scan-$(1): SIM_LIBRARY = $(firstword $(CHECK_CELL_MODELS))
 check-scan-$(1): SIM_FILES = $$(call check_sim_files,$(1),scan)
 check-scan-$(1): SIM_THREADS = $(CHECK_THREADS)
 check-scan-$(1): check-netlist-$(1) $(addprefix check-netlist-,$(CHECK_PARTITIONS_$(1)))
-	@$(CHECK_PYTHON) scripts/scan_shift.py bench --level $(1) --stage $(CHECK_STAGE) --out $(CHECK_DIR)/scan/$(1)
+	@$(CHECK_PYTHON) scripts/scan_shift.py bench --level $(1) --stage $(CHECK_STAGE) --netlists $(CHECK_DIR)/netlist --out $(CHECK_DIR)/scan/$(1)
 	@rm -f $(CHECK_DIR)/scan/$(1)/trace.txt
 	@$$(call check_run,$(CHECK_DIR)/scan/$(1)/sim.log,timeout $(CHECK_SECONDS) $$(SIM_RUN))
 	@$(CHECK_PYTHON) scripts/scan_shift.py judge --level $(1) --out $(CHECK_DIR)/scan/$(1) \
@@ -56,7 +56,7 @@ check-xstate-$(1): SIM_LIBRARY = $(firstword $(CHECK_CELL_MODELS))
 check-xstate-$(1): SIM_FILES = $$(call check_sim_files,$(1),xstate)
 check-xstate-$(1): SIM_THREADS = $(CHECK_THREADS)
 check-xstate-$(1): check-netlist-$(1) $(addprefix check-netlist-,$(CHECK_PARTITIONS_$(1)))
-	@$(CHECK_PYTHON) scripts/reset_x.py bench --level $(1) --stage $(CHECK_STAGE) --out $(CHECK_DIR)/xstate/$(1)
+	@$(CHECK_PYTHON) scripts/reset_x.py bench --level $(1) --stage $(CHECK_STAGE) --netlists $(CHECK_DIR)/netlist --out $(CHECK_DIR)/xstate/$(1)
 	@rm -f $(CHECK_DIR)/xstate/$(1)/trace.txt
 	@$$(call check_run,$(CHECK_DIR)/xstate/$(1)/sim.log,timeout $(CHECK_SECONDS) $$(SIM_RUN))
 	@$(CHECK_PYTHON) scripts/reset_x.py judge --level $(1) --out $(CHECK_DIR)/xstate/$(1) \
@@ -76,6 +76,8 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
 # Each level's final netlist and parasitics from its sign-off run, timed as
 # one design at each mode and corner.
 FLAT_VIEWS   ?= build/signoff
+FLAT_SUFFIX  ?=
+FLAT_EXTRA_SDC ?=
 FLAT_TIMER   ?= sta -no_splash -threads $(CHECK_THREADS) -exit
 FLAT_RUNS    := func-SS func-FF shift-SS shift-FF
 
@@ -84,6 +86,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(CHECK_DIR)/flat
 	@$(call check_run,$(CHECK_DIR)/flat/$*.log,\
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_VIEWS=$(FLAT_VIEWS) \
+	  FLAT_SUFFIX=$(FLAT_SUFFIX) FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
 	  FLAT_REPORTS=$(CHECK_DIR)/flat/$* PLATFORM_DIR=$(PLATFORM_DIR) \
 	  timeout $(CHECK_SECONDS) $(FLAT_TIMER) scripts/flat_timing.tcl)
 	@grep -E '^(flat|FAIL)' $(CHECK_DIR)/flat/$*.log
@@ -105,6 +108,15 @@ check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 check-shares:      $(addprefix check-shares-,$(CHECK_LEVELS))
 check-floorplan:   $(addprefix check-floorplan-,$(CHECK_LEVELS))
 own-checks:        check-scan check-xstate check-flat-timing check-shares check-floorplan
+
+# SECOND STEPPING
+# The same checks on the second stepping's databases and sign-off runs, with
+# results under build/checks/s2.
+S2_CHECK_VARS := CHECK_DIR=$(CHECK_DIR)/s2 FLAT_SUFFIX=_s2 FLAT_EXTRA_SDC=eco/stepping2.sdc \
+  $(foreach level,$(CHECK_LEVELS),CHECK_DATABASE_$(level)=build/s2/$(level)/final.odb)
+.PHONY: own-checks-s2
+own-checks-s2:
+	@$(MAKE) --no-print-directory -k own-checks $(S2_CHECK_VARS)
 
 # BAD INPUTS
 # tests/cases/LEVEL_FAULT.tcl writes a faulty copy of a database, which a

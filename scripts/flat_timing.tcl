@@ -5,6 +5,10 @@ set reports [file normalize $::env(FLAT_REPORTS)]
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(PLATFORM_DIR)
 set levels  {order_slice xbar quad_xbar}
+# A stepping's sign-off runs are named LEVEL with a suffix (_s2), and its
+# constraints end with lines of its own.
+set suffix  [expr {[info exists ::env(FLAT_SUFFIX)] ? $::env(FLAT_SUFFIX) : ""}]
+set extra_sdc [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : ""}]
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -15,8 +19,8 @@ suppress_msg 1212
 
 # VIEWS
 foreach level $levels {
-  set netlist($level) [file join $views $level layout final.v]
-  set spef($level) [file join $views $level parasitics $corner.spef]
+  set netlist($level) [file join $views $level$suffix layout final.v]
+  set spef($level) [file join $views $level$suffix parasitics $corner.spef]
   foreach file [list $netlist($level) $spef($level)] {
     if {![file exists $file]} {
       fail "$file does not exist"
@@ -121,7 +125,7 @@ foreach name $listed {
 # The slices' macros have one typical view, which their own constraints derate
 # by 10%; the top's constraints hold no macro of their own.
 set ::clock_tree_built 1
-foreach sdc [list constraints/quad_xbar_$mode.sdc constraints/quad_xbar.sdc] {
+foreach sdc [list constraints/quad_xbar_$mode.sdc constraints/quad_xbar.sdc {*}$extra_sdc] {
   read_sdc [file join $root $sdc]
 }
 set_propagated_clock [all_clocks]

@@ -8,9 +8,10 @@ set max_slvt_pct        35.0
 set max_hold_buffer_pct 8.0
 set max_channel_um      12.0
 
-# Hold repair names each buffer it inserts hold<N>. The kit's delay cells
+# Hold repair names each buffer it inserts hold<N>, and the second
+# stepping's ECO each hold cell eco_hold<N>. The kit's delay cells
 # (HB*) are counted wherever they stand, since only hold repair uses them.
-set hold_name {^hold\d+$}
+set hold_name {^(eco_)?hold\d+$}
 set hold_master {^HB\d}
 
 # Ports without a budget of their own are left out of the port registers.

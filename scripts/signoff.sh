@@ -34,12 +34,16 @@ signoff_config() {
     | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'
 }
 
-# Two configurations side by side, each on half the cores.
-signoff_pair() {
-  step "signoff_$1" signoff_config "$1" 7 &
-  step "signoff_$2" signoff_config "$2" 7 &
+# A chain of sign-off runs: the partitions side by side, then the top, whose
+# drop analysis takes each partition's power from that partition's own run.
+# $1 suffix of the configurations ("" or _s2), $2 cores a partition, $3 cores
+# for the top.
+signoff_chain() {
+  local suffix=$1 part_cores=$2 top_cores=$3
+  step "signoff_order_slice$suffix" signoff_config "order_slice$suffix" "$part_cores" &
+  step "signoff_xbar$suffix" signoff_config "xbar$suffix" "$part_cores" &
   wait
-  STEPS+=("signoff_$1" "signoff_$2")
+  step "signoff_quad_xbar$suffix" signoff_config "quad_xbar$suffix" "$top_cores"
 }
 
 # LAYOUT
@@ -50,19 +54,45 @@ if ! passed layout; then
   exit 1
 fi
 
-# SIGN-OFF
-# The top's drop analysis takes each partition's power from that partition's
-# own run, so the partitions go first.
-signoff_pair order_slice xbar
-step signoff_quad_xbar signoff_config quad_xbar 14
+# FIRST STEPPING, AND THE SECOND BY ECO
+# The first stepping is signed off, then its own checks and the R5 run,
+# while the ECO makes the second from its routed databases (partitions first,
+# then the top from their new views); the second stepping is then signed off
+# the same way, and its own checks and the ECO count follow.
+(
+  signoff_chain "" 4 8
+  step own_checks make -k own-checks
+  step r5 make -k r5
+) &
+(
+  step eco make -j2 eco
+  if passed eco; then
+    signoff_chain _s2 3 6
+    step own_checks_s2 make -k own-checks-s2
+    step eco_count make -k eco-count
+  else
+    echo "the second stepping's ECO failed: it is not signed off"
+  fi
+) &
+wait
+STEPS+=(eco)
+for level in order_slice xbar quad_xbar; do
+  STEPS+=("signoff_$level" "signoff_${level}_s2")
+done
+STEPS+=(own_checks r5 own_checks_s2 eco_count)
 
-# OWN CHECKS
-step own_checks make -k own-checks
-step r5 make -k r5
+# VIEWS
+step handoff make -k handoff
 
 # SUMMARY
+# A step that never ran has no status, and counts as failed.
 failed=0
 for name in $(printf '%s\n' "${STEPS[@]}" | awk '!seen[$0]++'); do
+  if [ ! -f "$LOG_DIR/$name.status" ]; then
+    echo "FAIL $name (not run)"
+    failed=$((failed + 1))
+    continue
+  fi
   read -r verdict seconds < "$LOG_DIR/$name.status"
   echo "$verdict $name ($seconds s)"
   [ "$verdict" = PASS ] || failed=$((failed + 1))

@@ -117,10 +117,8 @@ load_ff = 5.0
 
 # FROZEN DESIGN
 # The ECO starts from the first stepping's routed layout, which sign-off reads
-# as DEF. One slew buffer behind a slice output grew where it did not fit and
-# was legalized (r07).
+# as DEF. It locks every cell of the base for the legalizer, so none moves.
 [frozen]
 start = "build/quad_xbar/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["load_slew12216"]
-reason = "the second stepping's ECO adds and resizes cells on the first stepping's routed layout, and one slew buffer behind a slice output (load_slew12216) grew where it did not fit and was moved 24.8 um by legalization"
+reason = "the second stepping's ECO adds and resizes cells on the first stepping's routed layout"
