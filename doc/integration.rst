@@ -337,7 +337,7 @@ sign-off reads as -0.53 ps at FF and which stands open for the ECO. In
 ``shift`` mode the scan ports have 5 ns and +4,513.1 ps of setup slack, with
 the same hold.
 
-We made these figures with the router's timer on the hand-off files alone.
+These figures come from the router's timer on the hand-off files alone.
 Two differences from sign-off matter at the chip:
 
 - The SPEF comes from the router's extractor. Against sign-off's extraction of
@@ -425,7 +425,7 @@ drop analysis adds 1.5 mW to each macro on top of the macro's own Liberty
 power, which the specification puts at about 1.5 mW (section Power grid), so
 each of the 32 macros counts about 3.0 mW. The drops above are therefore
 taken at about twice the specification's macro power, and the drop at
-1.5 mW a macro is at most these figures. We have not run the analysis at
+1.5 mW a macro is at most these figures. The analysis was not run at
 1.5 mW itself. The macro's Liberty is a typical view only, which makes every
 figure that contains macro power an estimate.
 

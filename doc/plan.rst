@@ -961,7 +961,7 @@ while its latest register is less than 34 ps after the mean at SS, up to
 up about 11 ps before it at SS. The sign-off holds every port register within
 5% of the period (47 ps) of the mean at every corner.
 
-We tried clocking the input registers early instead, on a tree of their own
+Clocking the input registers early instead was tried, on a tree of their own
 from the clock port, with the main tree's root held back until they led the
 mean. The 1,096 input registers are 62% of the top's registers and pull the
 mean toward themselves, so a lead of L costs about 1.6 L of lag at the rest.
@@ -1152,7 +1152,7 @@ pins. The local spreading then decides the top's drop.
      - over the whole die, the top supply layer
 
 With M6 at 5.4 um, M7 at 10.8 um and the crossbar's pins 0.12 um wide, the top
-dropped 2.11% on VDD at the crossbar (run r04). We compared grids on the top's
+dropped 2.11% on VDD at the crossbar (run r04). Grids were compared on the top's
 grid stage with the partitions at their own sign-off power: doubling the M6
 and M7 density brought the crossbar to 1.36%, and widening its pins then to
 0.69%. Wider top straps gained less than denser ones.
@@ -1463,8 +1463,8 @@ better wire estimates:
      - 2,438 (261.6 um2)
 
 At the top the slew buffers sit behind setup repair buffers (987), the top's
-own output buffers (801) and the slices' depth outputs (about 790). We traced
-them by driver only and did not find a long wire among them that a floorplan
+own output buffers (801) and the slices' depth outputs (about 790). They were
+traced by driver only, and no search found a long wire among them that a floorplan
 change would remove, so none was shortened. Resizing in place is not separable by name: 1,656, 1,624
 and 753 logic cells were resized.
 
@@ -1628,7 +1628,7 @@ What the models check
 Modelling decisions
 -------------------
 
-We made the following decisions in writing the models:
+The models rest on the following decisions:
 
 - In the message model the links are atomic, because every link has the same
   fixed delay, so a skid pop writes its beats into the queues at once.

@@ -56,7 +56,7 @@ about 7 ps worse than the routed layout at the inputs. At -2 ps the top
 carries 1,119 hold cells (5.6%) and its inputs stand about 5 ps above
 sign-off's limit.
 
-We also tried clocking the input registers ahead of the mean. A first
+Clocking the input registers ahead of the mean was tried too. A first
 version moved their leaf
 buffers one tree level up. It made the tree uneven between corners (groups
 up to 16 ps late at FF and early at SS) and after routing a slew buffer in
@@ -137,8 +137,8 @@ which the run had closed ("nothing fails under the pending row
 quad_xbar:slack: remove the row"). The row was removed and the whole run was
 repeated from a clean checkout at 27614db. Both runs built byte-identical
 databases, netlists and views. Their GDS files have the same size and differ
-in 834 to 2,466 bytes, which we take to be the date records of the cells;
-that was not checked further.
+in 834 to 2,466 bytes, presumably the date records of the cells; that was
+not checked.
 
 Own checks and R5
 -----------------

@@ -197,6 +197,72 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - 13,289
      - see r07
+   * - r08
+     - aefba62
+     - order_slice
+     - sign-off (PASS)
+     - +42.7
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 19,169
+     - 2,791.8
+   * - r08
+     - aefba62
+     - xbar
+     - sign-off (PASS)
+     - +46.2
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 27,352
+     - 4,612.5
+   * - r08
+     - aefba62
+     - quad_xbar
+     - sign-off (PASS)
+     - +61.1
+     - 0
+     - +0.001
+     - none
+     - 0
+     - 13,117
+     - 1,692.3 top cells only
+   * - r08
+     - aefba62
+     - order_slice, second stepping
+     - sign-off (PASS)
+     - +7.8
+     - 0
+     - +5.2 (10 ps)
+     - none
+     - 0
+     - 19,367
+     - 2,812.7
+   * - r08
+     - aefba62
+     - xbar, second stepping
+     - sign-off (PASS)
+     - +46.2
+     - 0
+     - +2.7 (10 ps)
+     - none
+     - 0
+     - 27,361
+     - 4,613.5
+   * - r08
+     - aefba62
+     - quad_xbar, second stepping
+     - sign-off (FAIL: frozen, electrical)
+     - +39.7
+     - 0
+     - +0.05 (10 ps)
+     - none
+     - 0
+     - 13,638
+     - 1,723.7 top cells only
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -207,3 +273,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r05_signoff.rst: the second review's fixes, and sign-off of every level
 - r06_signoff.rst: the first stepping closed at every level in one whole run
 - r07_eco.rst: the second stepping by ECO on the first stepping's routed base
+- r08_release.rst: both steppings in one whole run; the release run was refused

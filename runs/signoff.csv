@@ -1,31 +1,58 @@
 name,figure,value
 order_slice,bench_slice_quads_per_cycle,1
-order_slice,cell_area_um2,2765.34
+order_slice,cell_area_um2,2791.78
 order_slice,core_area_um2,9541.33
 order_slice,die_area_um2,9783.24
 order_slice,excepted_endpoints,0
 order_slice,exceptions,2
-order_slice,hold_slack_ns,0.010285
+order_slice,hold_slack_ns,0.010141
 order_slice,period_ns,0.943
-order_slice,power_mw,29.9839
-order_slice,setup_slack_ns,0.025894
+order_slice,power_mw,30.1714
+order_slice,setup_slack_ns,0.042666
 order_slice,synth_cells,12058
 order_slice,timed_endpoints,18340
-order_slice,wire_length_um,182499
+order_slice,wire_length_um,181588
+order_slice_s2,bench_slice_quads_per_cycle,1
+order_slice_s2,cell_area_um2,2812.7
+order_slice_s2,core_area_um2,9541.33
+order_slice_s2,die_area_um2,9783.24
+order_slice_s2,excepted_endpoints,0
+order_slice_s2,exceptions,2
+order_slice_s2,hold_slack_ns,0.005201
+order_slice_s2,period_ns,0.943
+order_slice_s2,power_mw,30.2073
+order_slice_s2,setup_slack_ns,0.007801
+order_slice_s2,synth_cells,12058
+order_slice_s2,timed_endpoints,18340
+order_slice_s2,wire_length_um,181182
 quad_xbar,bench_slice_quads_per_cycle,1
-quad_xbar,cell_area_um2,1735.75
+quad_xbar,cell_area_um2,1692.29
 quad_xbar,core_area_um2,57159.2
 quad_xbar,die_area_um2,59256.9
 quad_xbar,excepted_endpoints,584
 quad_xbar,exceptions,10
-quad_xbar,hold_slack_ns,0.000844
+quad_xbar,hold_slack_ns,1e-06
 quad_xbar,max_delays_ns,10.943
 quad_xbar,period_ns,0.943
-quad_xbar,power_mw,148.538
-quad_xbar,setup_slack_ns,0.066384
+quad_xbar,power_mw,149.393
+quad_xbar,setup_slack_ns,0.061147
 quad_xbar,synth_cells,4097
 quad_xbar,timed_endpoints,15237
-quad_xbar,wire_length_um,300388
+quad_xbar,wire_length_um,299975
+quad_xbar_s2,bench_slice_quads_per_cycle,1
+quad_xbar_s2,cell_area_um2,1723.68
+quad_xbar_s2,core_area_um2,57159.2
+quad_xbar_s2,die_area_um2,59256.9
+quad_xbar_s2,excepted_endpoints,584
+quad_xbar_s2,exceptions,10
+quad_xbar_s2,hold_slack_ns,4.6e-05
+quad_xbar_s2,max_delays_ns,10.943
+quad_xbar_s2,period_ns,0.943
+quad_xbar_s2,power_mw,149.481
+quad_xbar_s2,setup_slack_ns,0.039721
+quad_xbar_s2,synth_cells,4097
+quad_xbar_s2,timed_endpoints,15237
+quad_xbar_s2,wire_length_um,300615
 xbar,bench_slice_quads_per_cycle,1
 xbar,cell_area_um2,4612.46
 xbar,core_area_um2,9314.52
@@ -39,3 +66,16 @@ xbar,setup_slack_ns,0.046171
 xbar,synth_cells,16513
 xbar,timed_endpoints,33266
 xbar,wire_length_um,230768
+xbar_s2,bench_slice_quads_per_cycle,1
+xbar_s2,cell_area_um2,4613.46
+xbar_s2,core_area_um2,9314.52
+xbar_s2,die_area_um2,9627.93
+xbar_s2,excepted_endpoints,0
+xbar_s2,exceptions,2
+xbar_s2,hold_slack_ns,0.002723
+xbar_s2,period_ns,0.943
+xbar_s2,power_mw,14.9909
+xbar_s2,setup_slack_ns,0.046171
+xbar_s2,synth_cells,16513
+xbar_s2,timed_endpoints,33266
+xbar_s2,wire_length_um,230846
