@@ -14,7 +14,7 @@ specification.
 The block is handed off as two steppings of the same layout. The second is
 reached by an ECO on the first and differs only in its timing figures
 (section Steppings). Unless a figure says otherwise, it comes from the hand-off
-views of the first stepping, made from the databases of run r05.
+views of the first stepping, made from the databases of run r08.
 
 Raster engines
 ==============
@@ -197,52 +197,51 @@ its early and late arrival.
      - Output stage of ``pt_out`` from the mean (ps)
    * - ``clk``
      - SS
-     - 357.2
-     - -27.6 to +40.0
-     - -12.4
-     - +28.7 to +40.0
+     - 336.9
+     - -24.7 to +41.0
+     - -15.2
+     - +31.1 to +41.0
    * - ``clk``
      - TT
-     - 274.5
-     - -20.4 to +31.8
-     - -6.7
-     - +21.3 to +31.8
+     - 259.0
+     - -17.9 to +31.5
+     - -10.4
+     - +24.0 to +31.5
    * - ``clk``
      - FF
-     - 230.0
-     - -16.7 to +27.8
-     - -3.3
-     - +17.6 to +27.8
+     - 217.3
+     - -14.4 to +26.3
+     - -7.6
+     - +20.1 to +26.3
    * - ``pclk``
      - SS
-     - 61.5
-     - -1.2 to +2.4
-     - -0.2
+     - 71.6
+     - -1.3 to +1.4
+     - +0.7
      -
    * - ``pclk``
      - TT
-     - 46.5
-     - -1.3 to +2.8
-     - -0.1
+     - 54.3
+     - -1.5 to +3.2
+     - +0.2
      -
    * - ``pclk``
      - FF
-     - 38.8
-     - -1.3 to +3.1
+     - 45.1
+     - -1.7 to +4.2
      - 0.0
      -
 
 The 576 registers of the second pass-through stage are clocked late on
-purpose (specification, section Hold at the top's inputs), and every other
-port register of the top sits before the mean. No register of the top lies
-at the mean, so the reference pin of ``clk``
-(``u_raster_link3.data_q[127]``) is 3.3 ps before it at FF and 12.4 ps before
-it at SS. It is the pin that sign-off resolved at each corner in r05. Port
-delays must be counted from this pin, not from the mean itself, or the
-inputs gain that much hold and lose as much setup.
+purpose (specification, section Hold at the top's inputs), +31.1 to +41.0 ps
+after the mean at SS. The reference pin of ``clk``
+(``u_raster_link0.data_q[0]``) is 7.6 ps before the mean at FF and 15.2 ps
+before it at SS. The hand-off SDC names this pin. Port delays must be counted from
+it, not from the mean itself, or the inputs gain that much hold and lose as
+much setup.
 
 Inside the partitions the registers lie close around the mean, and each
-reference pin is within 0.6 ps of it.
+reference pin is within 3.5 ps of it.
 
 .. list-table::
    :header-rows: 1
@@ -265,13 +264,13 @@ reference pin is within 0.6 ps of it.
      - 0.0
    * - order_slice
      - SS
-     - 232.6
-     - -9.7 to +23.0
-     - +0.2
+     - 230.2
+     - -19.2 to +5.6
+     - +3.5
    * - order_slice
      - FF
-     - 136.9
-     - -4.1 to +18.7
+     - 135.0
+     - -10.7 to +6.6
      - -0.1
 
 Port timing
@@ -293,63 +292,61 @@ for the ``func`` mode.
      - Hold slack, FF (ps)
    * - ``re<s>_valid``, ``_end``, ``_data`` in
      - 0.51
-     - +169.6
-     - +5.1
+     - +205.5
+     - +2.4
    * - ``re<s>_credit`` out
      - 0.51
-     - +160.2
-     - +66.0
+     - +209.7
+     - +49.3
    * - ``pt_in`` in
      - 0.42
-     - +305.8
-     - +2.4
+     - +307.0
+     - +0.5
    * - ``pt_out`` out
      - 0.42
-     - +227.5
-     - +74.4
+     - +217.1
+     - +74.7
    * - ``ds<k>_ready`` in
      - 0.33
-     - +77.3
-     - +40.4
+     - +64.1
+     - +30.4
    * - ``ds<k>_valid``, ``_data`` out
      - 0.33
-     - +20.7
-     - +63.5
+     - +38.7
+     - +58.9
    * - ``apb_*`` in
      - 5.0
-     - +4,092.5
-     - +15.2
+     - +4,077.2
+     - +10.6
    * - ``apb_*`` out
      - 5.0
-     - +4,477.4
-     - +62.0
+     - +4,436.4
+     - +62.4
    * - ``scan_in`` in, 0.35 ns for bits 21 to 0 and 5.0 ns for bit 22
      - 0.35, 5.0
-     - +145.0
-     - -2.7
+     - +99.5
+     - +3.0
    * - ``scan_out`` out, as ``scan_in``
      - 0.35, 5.0
-     - +106.1
-     - +64.6
+     - +145.7
+     - +59.1
 
-The one end below 0 is ``scan_in[18]`` into the crossbar's scan input, which
-sign-off reads as -0.53 ps at FF and which stands open for the ECO. In
-``shift`` mode the scan ports have 5 ns and +4,513.1 ps of setup slack, with
-the same hold.
+No end is below 0. In ``shift`` mode the scan ports have 5 ns and
++4,506.5 ps of setup slack, with the same hold.
 
 These figures come from the router's timer on the hand-off files alone.
 Two differences from sign-off matter at the chip:
 
 - The SPEF comes from the router's extractor. Against sign-off's extraction of
-  r05 its nets carry 9.0% (``order_slice``), 7.8% (``xbar``) and 2.1%
-  (``quad_xbar``) more capacitance and 1.1 to 1.6% less resistance in all. The
-  hold end above reads -2.7 ps here, and -0.5 ps with sign-off's SPEF.
+  r05 (not measured again since) its nets carry 9.0% (``order_slice``), 7.8% (``xbar``) and 2.1%
+  (``quad_xbar``) more capacitance and 1.1 to 1.6% less resistance in all.
+  In r05 one hold end read -2.7 ps here and -0.5 ps with sign-off's SPEF.
 - For an output check, sign-off's timer (OpenSTA) takes the reference pin's
   late arrival, and the router's timer takes its early arrival and credits the
   common clock path. At SS that is 37 ps at the top's outputs, so sign-off
-  reads +57.4 ps at ``ds<k>_data`` where the table gives +20.7 ps. OpenSTA on
-  the same hand-off files gives +58.1 ps there. The worst hold at FF agrees
-  between the two timers to 0.1 ps.
+  reads +75.7 ps at ``ds<k>_data`` (r08) where the table gives +38.7 ps. In
+  r05, OpenSTA on the same hand-off files read what sign-off read there to
+  0.7 ps, and the worst hold at FF agreed between the two timers to 0.1 ps.
 
 The partition ports have the budgets derived in the specification (section
 Port budgets), and the top meets them with the partitions' own views.
@@ -376,19 +373,19 @@ Port budgets), and the top meets them with the partitions' own views.
      - +15.9
    * - order_slice ``src<s>_*`` in and out
      - 0.565
-     - +38.6
-     - +8.4
+     - +42.7
+     - +14.2
    * - order_slice ``stat_*`` out, ``rst_n`` in
      - 0.565
-     - +120.5
-     - +19.5
+     - +114.9
+     - +23.3
    * - order_slice ``out_*``
      - 0.39
-     - +139.0
-     - +21.1
+     - +127.0
+     - +16.4
    * - scan ports of both, ``func``
      - 0.565
-     - +103.0
+     - +112.5
      - +8.7
 
 Power
@@ -397,7 +394,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS
 and 0.77 V at FF). The top grid on M6 and M7 feeds each partition's M5 grid
 from above. Sign-off ran the sustained workload on the final netlists of run
-r05. Its power and static drop on ``VDD`` are given below.
+r08 (first stepping; the second reads within 0.1 mW at each level). Its power and static drop on ``VDD`` are given below.
 
 .. list-table::
    :header-rows: 1
@@ -408,15 +405,15 @@ r05. Its power and static drop on ``VDD`` are given below.
      - Static drop
      - Limit
    * - order_slice
-     - 30.0 (estimate)
-     - 0.41% (estimate)
+     - 30.2 (estimate)
+     - 0.24% (estimate)
      - 2%
    * - xbar
      - 15.0
-     - 0.13%
+     - 0.12%
      - 2%
    * - quad_xbar grid
-     - 148.6 for all levels (estimate)
+     - 149.4 for all levels (estimate)
      - 0.73% (estimate)
      - 1%
 
@@ -486,9 +483,8 @@ at FF must match the session that wrote the SDC to 0.05 ps. Taps and fill have
 no timing view and are the only cells allowed without one.
 
 ``HANDOFF_THREADS`` sets the threads of each session (4 by default), and
-``make -j`` runs sessions side by side. On the databases of run r05,
-``make handoff-s1`` wrote 33 files (556 MB) in one minute, with two sessions
-of two threads at a time.
+``make -j`` runs sessions side by side. In run r08, ``make handoff`` wrote
+both steppings (534 MB and 537 MB) in 207 s.
 
 Steppings
 =========
@@ -503,8 +499,8 @@ the first stepping followed by ``eco/stepping2.sdc``.
    :widths: 40 30 30
 
    * - Figure
-     - First stepping (r06)
-     - Second stepping (r07)
+     - First stepping (r08)
+     - Second stepping (r08)
    * - hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -513,37 +509,37 @@ the first stepping followed by ``eco/stepping2.sdc``.
      - 80 ps
    * - instances added or resized (order_slice, xbar, quad_xbar)
      - none
-     - 268, 11, 114 (limits 567, 820, 398)
+     - 286, 11, 670 (limits 575, 820, 393)
    * - setup slack at SS, sign-off (order_slice, xbar, quad_xbar)
-     - +25.9, +46.2, +66.4 ps
-     - +31.3, +46.2, +66.4 ps (the ECO's own timing)
+     - +42.7, +46.2, +61.1 ps
+     - +7.8, +46.2, +39.7 ps
    * - hold slack at FF, sign-off (order_slice, xbar, quad_xbar)
-     - +10.3, +8.1, +0.8 ps
-     - +2.5, +2.8, +0.06 ps (the ECO's own timing)
+     - +10.1, +8.1, +0.001 ps
+     - +5.2, +2.7, +0.05 ps
    * - setup slack at SS from the hand-off
-     - +28.1, +39.8, +30.4 ps
-     - +34.6, +39.8, +23.2 ps
+     - +42.7, +39.8, +38.7 ps
+     - +2.5, +39.8, +0.9 ps
    * - hold slack at FF from the hand-off
-     - +10.8, +8.7, -0.4 ps
-     - +2.3, +4.0, +0.6 ps
+     - +10.2, +8.7, +0.5 ps
+     - +5.4, +4.0, -1.4 ps
    * - mean arrival of ``clk`` at the top, SS and FF
-     - 338.5, 219.3 ps
-     - the same (the tree is frozen)
+     - 336.9, 217.3 ps
+     - 336.8, 217.3 ps (the tree is frozen)
    * - ``clk`` reference pin of the top
-     - ``u_raster_link3.data_q[37]``
+     - ``u_raster_link0.data_q[0]``
      - the same
    * - sign-off verdict
      - SIGNOFF PASS at every level
-     - not signed off: slew above 80 ps on two pins of the slice and at
-       most eight nets of the top (signoff/pending)
+     - SIGNOFF PASS in the slice and the crossbar; the top fails frozen (one output buffer moved 0.54 um) and electrical (33 pins over 80 ps behind the slices' depth outputs), and its ECO is over the 3% bar (signoff/pending)
 
 The hand-off figures are timed by the place-and-route tool on the hand-off
 files. At the top's outputs that timer takes the reference register's early
 arrival for setup where sign-off takes the late one, and its extraction reads
-hold about 1 ps lower than sign-off's, so sign-off's figures rule. When the
-first stepping's routed layout was timed with the second's figures (the R5
-run of r06), the projected ECO changes stayed within 3% at every level and
-the top's hold cells at 5.61% of its cell area. The Liberty views of each
+hold about 1 ps lower than sign-off's, so sign-off's figures rule: the top's
+second stepping reads -1.4 ps of hold at ``scan_in`` there and +0.05 ps in
+sign-off. The R5 run of r08 projected the ECO from the first stepping's
+routed layout at 236, 9 and 671 changes (limits 575, 820, 393), the top over
+the bar with 499 hold ends, and the top's hold cells at 7.40% after it. The Liberty views of each
 stepping are written from its own layout, and its SDC carries its own
 figures.
 

@@ -286,3 +286,57 @@ rounds; the top's matched it to one.
 The share check read the first stepping's slice at 4.22%; the ECO added no
 hold cell there and 198 other cells, so the second stepping's count reads
 4.19%.
+
+Own checks
+----------
+
+Both steppings, each on its own databases and sign-off runs
+(``make own-checks`` and ``make own-checks-s2``); every check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - First stepping
+     - Second stepping
+   * - check-scan
+     - slice 4 chains, 1,295 shift cycles; crossbar 4 chains, top 23 chains
+       through the partitions, 2,070 cycles; pass
+     - the same, pass
+   * - check-xstate
+     - 50, 37 and 42 control output bits known; pass
+     - the same, pass
+   * - check-shares (SLVT, hold cells)
+     - 4.5%, 4.22%; 4.8%, 3.02%; top 4.2%, 5.21%; pass
+     - 4.6%, 4.19%; 4.8%, 3.02%; top 4.3%, 6.80%; pass
+   * - check-floorplan on the routed database
+     - pass at every level
+     - pass at every level
+   * - check-flat-timing (all levels as one design)
+     - setup +40.9 ps (func SS), hold +27.4 ps (SS), +8.2 ps (FF), both
+       modes, pass
+     - setup +40.8 ps (func SS), hold +23.0 ps (SS), +3.3 ps (FF) at 10 ps,
+       both modes, pass
+
+``make eco-count`` passed the slice (286 of 575, hold cells 4.19%) and the
+crossbar (11 of 820, 3.02%) and failed the top (670 of 393, hold cells
+6.80%, one cell moved). ``make r5`` failed the top's projection on the same
+bar (671 of 393).
+
+Misses and what was not done
+----------------------------
+
+- quad_xbar_s2 fails frozen and electrical, and its ECO is over the 3% bar
+  (signoff/pending; causes above). The frozen table lists no moved cell: the
+  top's global placement did not repeat between r08 and an earlier build of
+  the same stage inputs at the same thread count (its timing-driven repair
+  gave 200.562 and 200.854 um2 in the two runs, and every stage after
+  differed), so the name of the cell that legalization moves can't be known
+  before the run. The partitions repeated byte for byte.
+- The top's hold margin at the first stepping's raster-link inputs differs
+  between the two top builds: 126 ends under 5 ps in the earlier build, 499
+  in r08. r06's base had one. The cause was not traced.
+- The release run: refused, as above. No v1.0 tag.
+- Pictures: r08_order_slice_routed.png, r08_xbar_routed.png and
+  r08_quad_xbar_routed.png, the first stepping's routed layouts.

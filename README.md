@@ -30,7 +30,7 @@ not made: see Status.
 |---|---|---|---|
 | Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +61.1 ps (top, timed with the partitions' views) | +7.8 ps, +46.2 ps, +39.7 ps |
 | Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +0.001 ps | +5.2 ps, +2.7 ps, +0.05 ps |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +40.9 ps (func SS), hold +8.2 ps (FF), both modes, pass | FLAT2 |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +40.9 ps (func SS), hold +8.2 ps (FF), both modes, pass | setup +40.8 ps (func SS), hold +3.3 ps (FF) at 10 ps, both modes, pass |
 | Data max transition | 120 ps (first), 80 ps (second) | met at every level (worst 119.7, 101.1 and 102.5 ps) | met in the slice (79.9 ps) and the crossbar (79.6 ps); open at the top: 33 pins over 80 ps, all on 17 nets behind the slices' depth outputs (worst 106.7 ps) |
 | ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 670 of 393 (added and resized, counted from the databases); one cell moved at the top |
 | Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 | same RTL |
@@ -41,7 +41,7 @@ not made: see Status.
 | Outline | locked die area per level | 9,783.24, 9,627.93, 59,256.85 um2 (goals pass); top 217.728 x 272.160 um (1.25:1) | frozen (frozen check) |
 | Utilization (standard cells with taps, plus macros, over the core) | slice 52%, crossbar 50% | 53.3%, 50.3% after routing | 53.6%, 50.3% |
 | Top channels | at most 12 um | widest 10.80 um | frozen |
-| SLVT share | at most 35% of cells | 4.5%, 4.8%, 4.2% | SLVT2 |
+| SLVT share | at most 35% of cells | 4.5%, 4.8%, 4.2% | 4.6%, 4.8%, 4.3% |
 | Hold cells | under 8% of cell area | 4.22%, 3.02%, 5.21% | 4.19%, 3.02%, 6.80% (counted from the databases) |
 | Port skew at the top | 5% of the period (47.2 ps) from the mean | 40.9 ps (SS) | frozen tree |
 | Static IR drop, at about 3.0 mW a macro | 2% in a partition, 1% on the top grid | 0.24%, 0.12%, top 0.73% (VDD) | 0.24%, 0.13%, top 0.73% |
