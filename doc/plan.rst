@@ -1089,12 +1089,21 @@ about 45 ps:
   stepping's 10 ps, which leaves room for the few picoseconds that flat timing
   adds
 
-We size the offset for 10 ps because the clock tree is frozen during the ECO.
+The offset is sized for 10 ps because the clock tree is frozen during the ECO.
 The offset costs setup only on the paths from flops into the macros (write
 data, addresses and enables), which have about 500 ps to spare, and the read
 path from ``rdata_out`` gains the same 30 ps. The clock gate in front of each
 macro clock pin is counted inside the offset, since the tree is balanced to
 the macro pin behind the gate.
+
+The branch leaves the clock port through a spine buffer below the macro row,
+which drives one buffer at the middle of each half of the row, and those
+drive a buffer a macro pair. Sign-off holds this branch to the data
+transition limit, since the clock reaches the macro pins as data, so the
+second stepping's 80 ps applies to it. One spine wire along the whole row
+gave the far pair's buffer 84.4 ps at SS (run r07), and spines of their own
+on the clock port gave the port's wire up to 114 ps (run r08, section
+Attempts on the way).
 
 The kit's Liberty for ``fakeregfile_128x64`` has one typical view, which we
 use at all corners, so the timing and power figures at the macros are
