@@ -26,9 +26,10 @@ and one in the ECO's own list:
 
 - The slice's macro clock branch left the clock port through one spine
   buffer whose wire ran along the whole macro row; the far pair's buffer read
-  84.4 ps at SS. Sign-off holds that pin to the data limit (80 ps), because
-  the clock reaches the macros' pins as data, while the ECO's list had left
-  every clock-network pin to the base.
+  84.4 ps at SS. Sign-off's limit check holds that pin to the data limit
+  (80 ps), though the timer counts it as clock network (the reason was not
+  traced), while the ECO's list had left every clock-network pin to the
+  base.
 - The slices' depth outputs were BUFx2 cells; at the top their nets read up
   to 94 ps, and a buffer of the ECO at the pin could not shorten the wire
   inside the slice's view.
