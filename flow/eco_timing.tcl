@@ -81,8 +81,8 @@ foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpo
 # DATA TRANSITIONS
 # The limit check itself lists the pins, so that a pin counts as data or as
 # clock network just as it does in sign-off: a pin of the clock network can
-# carry the data limit too (the macro clock branch, whose macro pins take the
-# clock as data). The data limit is set to the aim for the listing. Pins of
+# carry the data limit too (the slice's macro clock branch did). The data
+# limit is set to the aim for the listing. Pins of
 # the clock network are listed apart, since the tree is frozen. A net is
 # listed once, at its slowest pin.
 set slew_limit [expr {$eco_slew_limit - $eco_slew_margin}]
