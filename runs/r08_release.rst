@@ -15,7 +15,7 @@ later release run. The same checkout's whole run was then started again with
 what the first start had built; it signed off all six configurations with
 ``--record``, whose rows replaced the partial ones, and ran the own checks of
 both steppings, the ECO count, the R5 run and the hand-off views. The RTL is the frozen one
-of 32bddfb. No release run was made, and v1.0 is not tagged.
+of 32bddfb. The release run that followed is r09.
 
 What changed since r06 and r07, and why
 ---------------------------------------
@@ -338,6 +338,7 @@ Misses and what was not done
 - The top's hold margin at the first stepping's raster-link inputs differs
   between the two top builds: 126 ends under 5 ps in the earlier build, 499
   in r08. r06's base had one. The cause was not traced.
-- The release run: refused, as above. No v1.0 tag.
+- The release run: refused, as above. The release run is r09, at the
+  commit that holds r08's figures.
 - Pictures: r08_order_slice_routed.png, r08_xbar_routed.png and
   r08_quad_xbar_routed.png, the first stepping's routed layouts.

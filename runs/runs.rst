@@ -263,6 +263,17 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - 13,638
      - 1,723.7 top cells only
+   * - r09
+     - 0677a44
+     - all six configurations
+     - release sign-off (five PASS; quad_xbar_s2 FAIL: frozen, electrical)
+     - as r08
+     - 0
+     - as r08
+     - none
+     - 0
+     - as r08
+     - as r08
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -274,3 +285,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r06_signoff.rst: the first stepping closed at every level in one whole run
 - r07_eco.rst: the second stepping by ECO on the first stepping's routed base
 - r08_release.rst: both steppings in one whole run; the release run was refused
+- r09_release.rst: the release run, which rebuilt r08's databases byte for byte

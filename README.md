@@ -18,13 +18,19 @@ The figures come from run r08 (commit aefba62): one `RECORD=1 make signoff`
 in a clean checkout with an empty build folder, which rebuilt every level of
 the first stepping to GDS and views, made the second stepping from those
 routed databases by ECO, ran the sign-off command on all six configurations
-and the project's own checks on both steppings. runs/r08_release.rst has the
-record, and runs/runs.rst the table of runs.
+and the project's own checks on both steppings. The release run r09
+(commit 0677a44, `RELEASE=1 make signoff` in a clean checkout with an empty
+build folder) rebuilt the same databases byte for byte and gave the same
+verdicts with `--release`, each run's figures matching r08's record.
+runs/r08_release.rst and runs/r09_release.rst have the records, and
+runs/runs.rst the table of runs.
 
 First stepping: `order_slice`, `xbar` and `quad_xbar` are signed off (SIGNOFF
-PASS in r08). Second stepping: `order_slice_s2` and `xbar_s2` are signed off
-(SIGNOFF PASS in r08); `quad_xbar_s2` is not (SIGNOFF FAIL on frozen and electrical, and its ECO is over the 3% bar). Release 1.0 is
-not made: see Status.
+PASS in r08 and r09). Second stepping: `order_slice_s2` and `xbar_s2` are signed off
+(SIGNOFF PASS in r08 and r09); `quad_xbar_s2` is not (SIGNOFF FAIL on
+frozen and electrical, and its ECO is over the 3% bar). Release 1.0 is tagged
+v1.0 on commit 0677a44, the commit that r09 built, with the top's second
+stepping not signed off.
 
 | Target | Specification | First stepping (r08) | Second stepping (r08) |
 |---|---|---|---|
@@ -76,7 +82,7 @@ Closed:
   (`make layout`, about 15 minutes), with hold at the top repaired at the
   fast corner alone and a post-route stage that times each corner as
   sign-off does (doc/plan.rst, section Flow and sign-off timing).
-- The first stepping, signed off at every level in the whole run r08, with
+- The first stepping, signed off at every level in the whole runs r08 and r09, with
   the own checks (scan shift, four-state reset, shares and channels, flat
   timing, floorplan on the routed layout) and the R5 run.
 - The second stepping of the slice and the crossbar: made by `make eco`
@@ -84,6 +90,12 @@ Closed:
   (signoff/order_slice_s2.toml, signoff/xbar_s2.toml) in r08.
 - `make signoff` builds, signs off and checks both steppings; `make handoff`
   builds the hand-off views of both, listed in doc/integration.rst.
+- Release 1.0: tag v1.0 on commit 0677a44, built by the release run r09
+  (`RELEASE=1 make signoff` in a clean checkout), with five configurations
+  signed off under the release bars and the top's second stepping not signed
+  off (below). The first attempt, `RECORD=1 RELEASE=1 make signoff` at
+  aefba62, was refused by the sign-off command, which records no figures in
+  a release run; r08 recorded them and r09 compared with them.
 
 Open (signoff/pending):
 
@@ -99,18 +111,11 @@ Open (signoff/pending):
   at 10 ps (r07's base had one such end). Its cause in the top's tree was not
   traced. Setup (+39.7 ps), hold (+0.05 ps), hold cells (6.80%) and every
   other sign-off check pass; the ECO count and the R5 run fail on the 3% bar.
-- Release 1.0 is not made and v1.0 is not tagged. The sign-off command
-  refuses to record figures in a release run ("CI and releases compare
-  figures with the record; write it in a run of your own"), so the first
-  attempt, `RECORD=1 RELEASE=1 make signoff`, stopped at every sign-off step;
-  r08 is the same checkout's run with `RECORD=1` alone, which reused the
-  layout and ECO that the first attempt had built. A release run needs a
-  clean checkout of a commit whose runs/signoff.csv holds r08's figures, and
-  the top's second stepping still fails.
-- The top's global placement did not repeat between two runs of the same
-  inputs at the same thread count (r08 against an earlier build of the same
-  files): the timing-driven repair in it gave 200.562 and 200.854 um2, and
-  everything after differed. The partitions repeated byte for byte.
+- The top's global placement did not repeat once between two runs of the
+  same inputs at the same thread count (r08 against an earlier build of the
+  same files in the working tree): the timing-driven repair in it gave
+  200.562 and 200.854 um2, and everything after differed. r09 repeated r08
+  byte for byte, and the partitions always repeated.
 
 ## Building and testing
 
