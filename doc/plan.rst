@@ -994,6 +994,18 @@ The top's base share is aimed at 6% or below, so that the second stepping's
 repair stays below 7% with a point of room for the difference between the
 flow and sign-off and for the cells that legalization and routing add.
 
+The inputs' 5 ps did not hold from build to build. In run r08 the first
+stepping left 499 input ends less than 5 ps above its limit, and another
+build of the same base 126: the top's global placement shifts the input
+registers' clock arrivals by a few picoseconds. Each such end cost the second
+stepping's ECO a change of its own, one port a register, and r08's 499 took
+the top's count past 3%. The top's post-route repair in the first stepping
+therefore times hold against the second stepping's 10 ps of uncertainty.
+Where an end's pin is the only load of a hold cell that has room to grow
+where it stands, that cell is grown first (HB1xp67 to HB2xp67 adds
+0.015 um2, a new HB1xp67 0.058 um2), and a new cell is added only where that
+is not enough.
+
 Flow and sign-off timing
 ------------------------
 

@@ -3,8 +3,8 @@ set eco_sdc_files   [list [file join $project_root eco stepping2.sdc]]
 set eco_hold_margin 1
 set eco_slew_limit  80
 
-# The top's hold cells already take 7.31% of its cell area against 8%, so its
-# repairs aim closer to the limits. The ECO times its rounds with sign-off's
+# The top's hold cells stand close to its 8% bar, so its repairs aim closer
+# to the limits. The ECO times its rounds with sign-off's
 # own extraction and timer, so the margins cover only the wires that later
 # rounds route anew.
 if {$level eq "quad_xbar"} {

@@ -646,11 +646,16 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     cells swapped to a faster threshold for a buffer's delay $path_swaps"
 
   # HOLD
-  # Each end that reads below the aim gets the smallest hold cell that lifts
-  # it there, or a chain of them, placed beside its pin. A cell that would
-  # take setup below the margin is taken out again and the next smaller one
+  # An end whose pin is the only load of a hold cell has that cell grown
+  # first, along the hold cells, while the larger one fits where it stands:
+  # a step costs a quarter of a new cell's area. Each end still below the aim
+  # then gets the smallest hold cell that lifts it there, or a chain of them,
+  # placed beside its pin. A cell that would take setup below the margin is
+  # taken back to the size before, or out again and the next smaller one
   # tried; an end that no cell serves so is left as it is.
+  map_rows
   set hold_added 0
+  set hold_grown 0
   set hold_left {}
   foreach item [lsort -real -index 1 [lmap {pin slack} $hold_ends {list $pin $slack}]] {
     lassign $item pin slack
@@ -670,6 +675,47 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     set setup_list [expr {[dict exists $found setup $pin] ? [dict get $found setup $pin] : $eco_setup_window}]
     set setup_base [end_slack $pin max slow]
     set object [timing_object $pin]
+    set feed [get_nets -quiet -of_objects $object]
+    set feeder [expr {$feed eq "" ? "" : [get_pins -quiet -of_objects $feed -filter "direction == output"]}]
+    if {[llength $feeder] == 1 && [llength [get_pins -quiet -of_objects $feed -filter "direction == input"]] == 1
+        && [llength [get_ports -quiet -of_objects $feed]] == 0} {
+      set cell [get_property $feeder instance]
+      set name [get_full_name $cell]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      set index [lsearch -exact $eco_hold_cells $master]
+      set size $master
+      if {$index >= 0 && [[$block findInst $name] getPlacementStatus] eq "PLACED"} {
+        set hold_before [end_slack $pin min fast]
+        foreach larger [lrange $eco_hold_cells [expr {$index + 1}] end] {
+          if {![fits_in_place $name $larger]} {
+            break
+          }
+          set held [let_go [list $cell] {}]
+          replace_cell $cell $larger
+          keep_again $held
+          set setup [expr {$setup_base eq "" ? $setup_list : $setup_list + [end_slack $pin max slow] - $setup_base}]
+          if {$setup < $eco_setup_margin} {
+            set held [let_go [list $cell] {}]
+            replace_cell $cell $size
+            keep_again $held
+            break
+          }
+          set size $larger
+          if {$predicted + [end_slack $pin min fast] - $hold_before >= $eco_hold_margin} {
+            break
+          }
+        }
+        if {$size ne $master} {
+          if {![dict exists $resized $name]} {
+            dict set resized $name $master
+          }
+          lappend round_resized $name
+          take_row_space $name
+          incr hold_grown
+          set predicted [expr {$slack + [end_slack $pin min fast] - $base}]
+        }
+      }
+    }
     for {set chain 0} {$chain < 3 && $predicted < $eco_hold_margin} {incr chain} {
       set hold_before [end_slack $pin min fast]
       set kept ""
@@ -712,7 +758,8 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
       lappend hold_left $pin
     }
   }
-  puts "eco round $round: hold cells added $hold_added, removed $removed, ends left [llength $hold_left]"
+  puts "eco round $round: hold cells grown $hold_grown, added $hold_added, removed $removed,\
+    ends left [llength $hold_left]"
   if {[llength $hold_left] > 0} {
     puts "eco round $round: hold ends that no cell serves: [lrange $hold_left 0 9]"
   }

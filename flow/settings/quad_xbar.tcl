@@ -102,19 +102,24 @@ set late_port_cells     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t
 # Slew is repaired toward 80 ps for the second stepping's figures. The port
 # registers here are balanced against the partitions' own registers, so the
 # 5% derates on that long tree cost hold delay at every input. The kit's hold
-# cells give that delay in less area than buffers. A hold margin of exactly 0
-# still pads ends that meet hold narrowly, which on the r04 top added 1,911
-# hold buffers at global route for 5 failing ends, so the margin sits just
-# under 0 before routing.
+# cells give that delay in less area than buffers.
 set slew_margin  33
 set setup_margin 0
 # Hold is repaired at the fast corner alone (see flow/hold.tcl), where the
-# port budgets' reference register is the one that sign-off picks. The margin
-# is the second stepping's 5 ps, since its ECO may change 3% of the cells and
-# the top has about 1,100 input ends.
+# port budgets' reference register is the one that sign-off picks. A hold
+# margin of exactly 0 still pads ends that meet hold narrowly, which on the
+# r04 top added 1,911 hold buffers at global route for 5 failing ends, so the
+# margin sits just under 0 before routing.
 set hold_corner  fast
 set hold_margin  -2
-set post_route_hold_margin 0
+# The top has about 1,100 input ends, each on its own port, and half of them
+# meet the first stepping's 5 ps of uncertainty by less than 5 ps. In the
+# second stepping's ECO each would take a change of its own, against 3% of
+# the cells (about 390). So the post-route repair (flow/post_route_eco.tcl),
+# which times the routed wires with the sign-off extraction, repairs hold
+# here against the second stepping's 10 ps already, growing the hold cell in
+# front of an end where it fits, at a quarter of a new cell's area.
+set eco_hold_uncertainty 10
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
