@@ -153,7 +153,7 @@ Ordering rule
 =============
 
 Primitive *i* belongs to engine *i* mod 4, so ``seq[1:0]`` names the engine.
-Sequence numbers have 12 bits and wrap, and we compare them as::
+Sequence numbers have 12 bits and wrap, and are compared as::
 
    older(a, b) = ((a - b) mod 4096) >= 2048
 
@@ -255,7 +255,7 @@ Why the rule keeps order
 ------------------------
 
 The rule is correct if no bound is ever newer than a quad that its source can
-still deliver to the slice. We take the three cases of the bound in turn.
+still deliver to the slice. The three cases of the bound follow in turn.
 
 - ``occupancy[u]`` is 0. The last marker counted, *m*, ended a primitive of
   *u*, so every quad of *u* up to *m* was sent before or with that marker. A
@@ -505,7 +505,7 @@ and can be popped at E4. The refill loop is therefore four cycles long, and
 A refill read is requested from registered state only, while the entries in
 the head file and the reads in flight leave a slot free. Interleaved sources
 hide the loop, so only runs from one source show the difference. Depths of 5
-and 6 add cells and no throughput, and we use 6 for size (section Sizing).
+and 6 add cells and no throughput, and 6 is used for size (section Sizing).
 
 A quad that arrives while its head file has room is read at once. Its read
 address is registered at edge 6, the edge that writes it into the macro, the
@@ -805,7 +805,7 @@ the east edge beside it.
      - channels only
      - die 217.7 x 272.2 um
 
-We take utilization as standard-cell area (taps, buffers and clock tree
+Utilization is taken as standard-cell area (taps, buffers and clock tree
 included, fill and decap excluded) plus macro area, over the core area. The
 crossbar's target is lower because it is bound by wires. The cores are sized
 from the measured cell area at these targets, not from the estimated areas.
@@ -1127,8 +1127,8 @@ gave the far pair's buffer 84.4 ps at SS (run r07), and spines of their own
 on the clock port gave the port's wire up to 114 ps (run r08, section
 Attempts on the way).
 
-The kit's Liberty for ``fakeregfile_128x64`` has one typical view, which we
-use at all corners, so the timing and power figures at the macros are
+The kit's Liberty for ``fakeregfile_128x64`` has one typical view, which is
+used at all corners, so the timing and power figures at the macros are
 estimates.
 
 Power grid
@@ -1322,7 +1322,7 @@ The same run projects the ECO. A failing hold end takes its deficit over the
 mean FF delay of the level's own hold cells, rounded up, in hold cells. A
 failing setup end takes one resize and a slow data net one resize or buffer.
 Ends that share a start point could share one chain of hold cells, which
-gives a lower figure, but we count the ends one by one because a chain on a
+gives a lower figure, but the ends are counted one by one because a chain on a
 shared net also delays the ends that pass. The added hold cells take the mean
 area of the level's own, and the projection fails when the changes exceed 3%
 of the instances or the hold cells reach 8% of the cell area.
@@ -1360,7 +1360,7 @@ own logic 4,091 cells (1,868 registers).
      - 4,130
      - 67,801
 
-We chose 6, the value that comes nearest 108,000 placed cells in all. Even
+HEAD_DEPTH is 6, the value that comes nearest 108,000 placed cells in all. Even
 so the first synthesis is about 40,000 cells short of that total, because
 every level came out well under its estimate (19,000 cells a slice, 21,000 for
 the crossbar and 11,000 for the top). Placement, scan insertion, the clock
@@ -1467,7 +1467,7 @@ The estimate was wrong in its parts: the slice came to 18,912 against 19,000,
 but the crossbar to 27,352 against 21,000 and the top to 13,275 against
 11,000. The crossbar's growth is mostly port buffers (2,705) and setup repair
 buffers (5,580), and the top's is its port buffers, the pass-through repeaters
-and slew buffers. We take 19,000, 27,500 and 13,500 as
+and slew buffers. 19,000, 27,500 and 13,500 are
 the planned sizes from here on, 116,500 in all.
 
 Slew is repaired toward 80 ps with a margin of 33 ps below the 120 ps limit,
@@ -1749,7 +1749,7 @@ of one engine then span more than the window at once.
      - the oldest bound of a slice moves backward, within 7 steps
      - none
 
-We take the following from them:
+The following is taken from them:
 
 - The floor is needed, and with it the overtaking of R1 is not found.
 - The bound registers must be loaded from next-state values (section Slice
