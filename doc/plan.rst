@@ -838,15 +838,6 @@ leaves 36.7 um for five horizontal channels:
 No channel is wider than 12 um. The crossbar strip spans the slice column, so
 it is 18.9 um shorter than the die and ends at the north and south channels.
 
-The depth outputs leave each slice's east edge at the height of the top's
-``ds<k>_*`` pins, 2.3 um from them, and no row there has room for a buffer.
-The top's own output buffers for them were legalized up to 50 um away in the
-channels, and the wires to them and back missed the second stepping's 80 ps
-(run r08). The slices' BUFx6f output buffers therefore drive those ports
-directly: the top takes out its buffer wherever a partition's output pin lies
-within 3 um of the port (``partition_port_reach``), and buffers every other
-output port.
-
 Slice layout
 ------------
 
@@ -990,7 +981,7 @@ above sign-off's limit, the second stepping's extra uncertainty. The hold
 cells fell from 7.31% to 5.61% of the cell area, and the second stepping's
 projection from 7.70% to 5.61% (see Second stepping).
 
-The top's base share is aimed at 6% or below, so that the second stepping's
+We aim the top's base share at 6% or below, so that the second stepping's
 repair stays below 7% with a point of room for the difference between the
 flow and sign-off and for the cells that legalization and routing add.
 

@@ -29,57 +29,6 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 
-# PARTITION OUTPUTS
-# An output port that faces a partition's output pin across the channel,
-# within partition_port_reach, is driven by that partition's own port buffer.
-# A buffer of this level would find no free row beside the pin and be
-# legalized far off, with the wire to it and back too slow for the data
-# limit, so it is taken out again and the partition's pin drives the port.
-set direct_ports 0
-if {[info exists partition_port_reach]} {
-  set reach [expr {round($partition_port_reach * $dbu)}]
-  foreach bterm [$block getBTerms] {
-    set port_net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL" || [llength [$port_net getITerms]] != 1} {
-      continue
-    }
-    set buffer [[lindex [$port_net getITerms] 0] getInst]
-    if {![string match output* [$buffer getName]]} {
-      continue
-    }
-    set inner ""
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        set inner [$iterm getNet]
-      }
-    }
-    if {$inner eq "" || [llength [$inner getBTerms]] != 0 || [llength [$inner getITerms]] != 2} {
-      continue
-    }
-    set source ""
-    foreach iterm [$inner getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
-        set source $iterm
-      }
-    }
-    if {$source eq ""} {
-      continue
-    }
-    lassign [$source getAvgXY] found x y
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    set distance [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]
-    if {!$found || $distance > $reach} {
-      continue
-    }
-    $source disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $inner
-    $source connect $port_net
-    incr direct_ports
-  }
-}
-puts "output ports driven by a partition's pin across the channel: $direct_ports"
-
 # The input buffers stay beside their pins. An input that placement repair
 # already served from a slew buffer far inside has none there, and the long
 # wire from its pin would load the neighbour at the top through the views, so

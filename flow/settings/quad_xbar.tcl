@@ -72,9 +72,6 @@ set pass_inverter INVx4_ASAP7_75t_R
 # is less than the largest hold cell would give as the port buffer.
 set input_buffer  BUFx2_ASAP7_75t_R
 set output_buffer BUFx4_ASAP7_75t_R   ;# the output ports' load, held to 80 ps
-# The depth outputs leave the slices' east edges 2.3 um from the top's pins,
-# with no free row between, so the slices' own output buffers drive them.
-set partition_port_reach 3.0
 
 # CLOCK TREE
 # SLVT buffers keep the insertion delay short, since the 5% derates on it
