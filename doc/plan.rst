@@ -825,7 +825,7 @@ Channels
 
 Across the die, 217.7 um less the crossbar's 38.0 um and a slice's 166.2 um
 leaves 13.5 um. The west channel (6.9 um) holds the raster link flops, the
-link channel between the crossbar and the slices is 4.3 um wide, and 2.3 um
+link channel between the crossbar and the slices is 2.2 um wide, and 4.4 um
 remain at the east edge. Down the die, 272.2 um less four slices of 58.9 um
 leaves 36.7 um for five horizontal channels:
 
@@ -837,6 +837,18 @@ leaves 36.7 um for five horizontal channels:
 
 No channel is wider than 12 um. The crossbar strip spans the slice column, so
 it is 18.9 um shorter than the die and ends at the north and south channels.
+
+Up to run r09 the link channel was 4.3 um and the east edge 2.3 um, inside
+the 2.16 um halo that every partition kept, so no row lay beside the
+``ds<k>_*`` pins. The top's buffers for those ports were legalized up to
+50 um away in the channels, and at the second stepping's 80 ps the wires to
+them and back missed the limit (r08). The slice column now stands 2.16 um
+further west, so that the crossbar's halo alone covers the link channel, and
+the slices keep a halo of 0.54 um (``partition_halos``). That leaves 1.73 um
+of rows between each slice's east edge and the core edge, where the top's
+buffers for the depth outputs stand beside their pins. The floorplan cuts the
+rows round each partition by its own halo before the taps go in, and the
+core grid keeps the same halos.
 
 Slice layout
 ------------

@@ -203,8 +203,9 @@ foreach macro $macros {
 set keep_out {}
 foreach macro $macros {
   set box [$macro getBBox]
-  lappend keep_out [$macro getName] [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set own [expr {round([macro_halo_of [[$macro getMaster] getName]] * $dbu)}]
+  lappend keep_out [$macro getName] [list [expr {[$box xMin] - $own}] [expr {[$box yMin] - $own}] \
+    [expr {[$box xMax] + $own}] [expr {[$box yMax] + $own}]]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {

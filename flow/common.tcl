@@ -255,6 +255,16 @@ proc check_supplies {} {
   }
 }
 
+# MACRO HALOS
+# Rows, taps and the core grid keep macro_halo from every macro, unless
+# partition_halos gives a partition master a halo of its own.
+proc macro_halo_of {master} {
+  if {[info exists ::partition_halos] && [dict exists $::partition_halos $master]} {
+    return [dict get $::partition_halos $master]
+  }
+  return $::macro_halo
+}
+
 # MACRO LEGALITY
 proc check_macros {} {
   set block [ord::get_db_block]

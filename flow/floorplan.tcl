@@ -237,8 +237,69 @@ dict for {side names} $sides {
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 -min_distance_in_tracks
 
 # TAPS
+# Where partitions have halos of their own, the rows are cut round each
+# macro by its own halo here, and the taps then go into the rows that are
+# left; otherwise the tap command cuts them by the one halo.
+set tap_halo $macro_halo
+if {[info exists partition_halos]} {
+  set site_step [[[lindex [$block getRows] 0] getSite] getWidth]
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set halo [expr {round([macro_halo_of [[$inst getMaster] getName]] * $dbu)}]
+      set box [$inst getBBox]
+      lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set segments 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans {}
+    foreach area $keep_out {
+      lassign $area x0 y0 x1 y1
+      if {$y0 < [$box yMax] && [$box yMin] < $y1 && $x0 < [$box xMax] && [$box xMin] < $x1} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    if {[llength $spans] == 0} {
+      continue
+    }
+    set origin [$box xMin]
+    set free {}
+    set start $origin
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $start} {
+        lappend free [list $start $x0]
+      }
+      set start [expr {max($start, $x1)}]
+    }
+    if {$start < [$box xMax]} {
+      lappend free [list $start [$box xMax]]
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach span $free {
+      lassign $span x0 x1
+      set first [expr {$origin + (($x0 - $origin + $site_step - 1) / $site_step) * $site_step}]
+      set sites [expr {($x1 - $first) / $site_step}]
+      if {$sites >= 8} {
+        odb::dbRow_create $block ${name}_$piece $site $first $y $orient HORIZONTAL $sites $site_step
+        incr piece
+        incr segments
+      }
+    }
+  }
+  puts "rows cut round the macros by their own halos: $segments segments"
+  set tap_halo 0
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $tap_halo -halo_width_y $tap_halo
 
 check_macros
 save_checkpoint 1_floorplan

@@ -44,8 +44,9 @@ foreach master $macro_masters {
 # PARTITION GRID
 # The partitions' M5 supply pins are joined from the M6 straps above them.
 foreach master $partition_masters {
+  set halo [macro_halo_of $master]
   define_pdn_grid -name partition_$master -macro -cells $master -voltage_domains CORE \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $halo $halo $halo $halo]
   add_pdn_connect -grid partition_$master -layers $partition_connect
 }
 

@@ -161,7 +161,7 @@ proc repeat_before {iterm} {
 }
 
 if {[dict exists $pass_flops north]} {
-  set halo [expr {round($macro_halo * $dbu)}]
+  set halo [expr {round([macro_halo_of order_slice] * $dbu)}]
   set channel_rows {}
   for {set slice 1} {$slice < $slice_count} {incr slice} {
     set below [lindex [slice_origin $slice] 1]

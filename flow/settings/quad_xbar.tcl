@@ -8,6 +8,14 @@ set core_size      [list [expr {[lindex $top_die_size 0] - 2 * $top_core_margin}
 set target_utilization {}
 set partition_masters {xbar order_slice}
 set macro_halo     2.16   ;# covers the link channel, so no cell lands between the partitions
+# The slice column stands 2.16 um west of where the partitions' grid puts it,
+# so the link channel is 2.16 um wide and the crossbar's halo alone covers
+# it. The slices keep a halo of 0.54 um, which leaves 1.73 um of rows between
+# their east edges and the core edge: the top's buffers for the ds ports
+# stand there beside their pins, rather than in the channels up to 50 um
+# away, whose wires missed the second stepping's 80 ps (r08).
+set slice_column_x 47.088
+set partition_halos {order_slice 0.54}
 
 # LAYERS
 set signal_layers  M2-M7
