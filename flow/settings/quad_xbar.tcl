@@ -117,14 +117,19 @@ set setup_margin 0
 # margin sits just under 0 before routing.
 set hold_corner  fast
 set hold_margin  -2
-# The top has about 1,100 input ends, each on its own port, and half of them
-# meet the first stepping's 5 ps of uncertainty by less than 5 ps. In the
+# The top has about 1,100 input ends, each on its own port, and up to half of
+# them (499 in r08) met the first stepping's 5 ps of uncertainty by less than
+# 5 ps. In the
 # second stepping's ECO each would take a change of its own, against 3% of
 # the cells (about 390). So the post-route repair (flow/post_route_eco.tcl),
 # which times the routed wires with the sign-off extraction, repairs hold
 # here against the second stepping's 10 ps already, growing the hold cell in
-# front of an end where it fits, at a quarter of a new cell's area.
-set eco_hold_uncertainty 10
+# front of an end where it fits, at a quarter of a new cell's area. Flat
+# timing across the levels, from the hand-off SDC's reference pin, reads
+# these inputs about 1.3 ps worse than sign-off reads the top alone (run r11:
+# -1.3 ps flat at 10 ps against +0.005 ps), so the repair aims 2 ps above the
+# second stepping's figure; the second stepping's ECO keeps the same aim.
+set eco_hold_uncertainty 12
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
