@@ -14,7 +14,7 @@ specification.
 The block is handed off as two steppings of the same layout. The second is
 reached by an ECO on the first and differs only in its timing figures
 (section Steppings). Unless a figure says otherwise, it comes from the hand-off
-views of the first stepping, made from the databases of run r08.
+views of the first stepping, made from the databases of run r12.
 
 Raster engines
 ==============
@@ -197,45 +197,45 @@ its early and late arrival.
      - Output stage of ``pt_out`` from the mean (ps)
    * - ``clk``
      - SS
-     - 336.9
-     - -24.7 to +41.0
-     - -15.2
-     - +31.1 to +41.0
+     - 313.1
+     - -22.6 to +42.8
+     - -13.8
+     - +29.3 to +42.8
    * - ``clk``
      - TT
-     - 259.0
-     - -17.9 to +31.5
-     - -10.4
-     - +24.0 to +31.5
+     - 240.6
+     - -19.2 to +31.1
+     - -9.4
+     - +20.0 to +31.1
    * - ``clk``
      - FF
-     - 217.3
-     - -14.4 to +26.3
-     - -7.6
-     - +20.1 to +26.3
+     - 201.6
+     - -18.2 to +25.1
+     - -7.2
+     - +13.7 to +25.1
    * - ``pclk``
      - SS
-     - 71.6
-     - -1.3 to +1.4
-     - +0.7
+     - 57.6
+     - -1.0 to +2.0
+     - -0.2
      -
    * - ``pclk``
      - TT
-     - 54.3
-     - -1.5 to +3.2
-     - +0.2
+     - 43.7
+     - -0.7 to +2.3
+     - -0.1
      -
    * - ``pclk``
      - FF
-     - 45.1
-     - -1.7 to +4.2
+     - 36.6
+     - -0.9 to +2.4
      - 0.0
      -
 
 The 576 registers of the second pass-through stage are clocked late on
-purpose (specification, section Hold at the top's inputs), +31.1 to +41.0 ps
+purpose (specification, section Hold at the top's inputs), +29.3 to +42.8 ps
 after the mean at SS. The reference pin of ``clk``
-(``u_raster_link0.data_q[0]``) is 7.6 ps before the mean at FF and 15.2 ps
+(``u_raster_link2.end_q``) is 7.2 ps before the mean at FF and 13.8 ps
 before it at SS. The hand-off SDC names this pin. Port delays must be counted from
 it, not from the mean itself, or the inputs gain that much hold and lose as
 much setup.
@@ -292,44 +292,44 @@ for the ``func`` mode.
      - Hold slack, FF (ps)
    * - ``re<s>_valid``, ``_end``, ``_data`` in
      - 0.51
-     - +205.5
-     - +2.4
+     - +148.1
+     - +3.6
    * - ``re<s>_credit`` out
      - 0.51
-     - +209.7
-     - +49.3
+     - +156.0
+     - +51.3
    * - ``pt_in`` in
      - 0.42
-     - +307.0
-     - +0.5
+     - +307.5
+     - +11.1
    * - ``pt_out`` out
      - 0.42
-     - +217.1
-     - +74.7
+     - +233.9
+     - +80.1
    * - ``ds<k>_ready`` in
      - 0.33
-     - +64.1
-     - +30.4
+     - +163.3
+     - +24.0
    * - ``ds<k>_valid``, ``_data`` out
      - 0.33
-     - +38.7
-     - +58.9
+     - +235.9
+     - +42.1
    * - ``apb_*`` in
      - 5.0
-     - +4,077.2
-     - +10.6
+     - +4,088.4
+     - +15.6
    * - ``apb_*`` out
      - 5.0
-     - +4,436.4
-     - +62.4
+     - +4,445.9
+     - +59.0
    * - ``scan_in`` in, 0.35 ns for bits 21 to 0 and 5.0 ns for bit 22
      - 0.35, 5.0
-     - +99.5
-     - +3.0
+     - +177.5
+     - +4.1
    * - ``scan_out`` out, as ``scan_in``
      - 0.35, 5.0
-     - +145.7
-     - +59.1
+     - +58.7
+     - +52.3
 
 No end is below 0. In ``shift`` mode the scan ports have 5 ns and
 +4,506.5 ps of setup slack, with the same hold.
@@ -343,8 +343,8 @@ Two differences from sign-off matter at the chip:
   In r05 one hold end read -2.7 ps here and -0.5 ps with sign-off's SPEF.
 - For an output check, sign-off's timer (OpenSTA) takes the reference pin's
   late arrival, and the router's timer takes its early arrival and credits the
-  common clock path. At SS that is 37 ps at the top's outputs, so sign-off
-  reads +75.7 ps at ``ds<k>_data`` (r08) where the table gives +38.7 ps. In
+  common clock path. At SS that was 37 ps at the top's outputs in r08, where
+  sign-off read +75.7 ps at ``ds<k>_data`` and the table gave +38.7 ps. In
   r05, OpenSTA on the same hand-off files read what sign-off read there to
   0.7 ps, and the worst hold at FF agreed between the two timers to 0.1 ps.
 
@@ -394,7 +394,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS
 and 0.77 V at FF). The top grid on M6 and M7 feeds each partition's M5 grid
 from above. Sign-off ran the sustained workload on the final netlists of run
-r08 (first stepping; the second reads within 0.1 mW at each level). Its power and static drop on ``VDD`` are given below.
+r08 for the partitions and r12 for the top (first stepping; the second reads within 0.1 mW at each level). Its power and static drop on ``VDD`` are given below.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +413,7 @@ r08 (first stepping; the second reads within 0.1 mW at each level). Its power an
      - 0.12%
      - 2%
    * - quad_xbar grid
-     - 149.4 for all levels (estimate)
+     - 147.7 for all levels (estimate)
      - 0.73% (estimate)
      - 1%
 
@@ -483,8 +483,8 @@ at FF must match the session that wrote the SDC to 0.05 ps. Taps and fill have
 no timing view and are the only cells allowed without one.
 
 ``HANDOFF_THREADS`` sets the threads of each session (4 by default), and
-``make -j`` runs sessions side by side. In run r08, ``make handoff`` wrote
-both steppings (534 MB and 537 MB) in 207 s.
+``make -j`` runs sessions side by side. In run r12, ``make handoff`` wrote
+both steppings (513 MB and 515 MB) in 235 s.
 
 Steppings
 =========
@@ -499,8 +499,8 @@ the first stepping followed by ``eco/stepping2.sdc``.
    :widths: 40 30 30
 
    * - Figure
-     - First stepping (r08)
-     - Second stepping (r08)
+     - First stepping (r12)
+     - Second stepping (r12)
    * - hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -509,39 +509,40 @@ the first stepping followed by ``eco/stepping2.sdc``.
      - 80 ps
    * - instances added or resized (order_slice, xbar, quad_xbar)
      - none
-     - 286, 11, 670 (limits 575, 820, 393)
+     - 286, 11, 99 (limits 575, 820, 356), none moved
    * - setup slack at SS, sign-off (order_slice, xbar, quad_xbar)
-     - +42.7, +46.2, +61.1 ps
-     - +7.8, +46.2, +39.7 ps
+     - +42.7, +46.2, +84.6 ps
+     - +7.8, +46.2, +85.1 ps
    * - hold slack at FF, sign-off (order_slice, xbar, quad_xbar)
-     - +10.1, +8.1, +0.001 ps
-     - +5.2, +2.7, +0.05 ps
+     - +10.1, +8.1, +7.0 ps
+     - +5.2, +2.7, +2.0 ps
    * - setup slack at SS from the hand-off
-     - +42.7, +39.8, +38.7 ps
-     - +2.5, +39.8, +0.9 ps
+     - +42.7, +39.8, +58.7 ps
+     - +2.5, +39.8, +59.2 ps
    * - hold slack at FF from the hand-off
-     - +10.2, +8.7, +0.5 ps
-     - +5.4, +4.0, -1.4 ps
+     - +10.2, +8.7, +3.7 ps
+     - +5.4, +4.0, -1.0 ps
    * - mean arrival of ``clk`` at the top, SS and FF
-     - 336.9, 217.3 ps
-     - 336.8, 217.3 ps (the tree is frozen)
+     - 313.1, 201.6 ps
+     - the same (the tree is frozen)
    * - ``clk`` reference pin of the top
-     - ``u_raster_link0.data_q[0]``
+     - ``u_raster_link2.end_q``
      - the same
    * - sign-off verdict
-     - SIGNOFF PASS at every level
-     - SIGNOFF PASS in the slice and the crossbar; the top fails frozen (one output buffer moved 0.54 um) and electrical (33 pins over 80 ps behind the slices' depth outputs), and its ECO is over the 3% bar (signoff/pending)
+     - SIGNOFF PASS at every level, with ``--release``
+     - SIGNOFF PASS at every level, with ``--release``
 
 The hand-off figures are timed by the place-and-route tool on the hand-off
 files. At the top's outputs that timer takes the reference register's early
 arrival for setup where sign-off takes the late one, and its extraction reads
 hold about 1 ps lower than sign-off's, so sign-off's figures rule: the top's
-second stepping reads -1.4 ps of hold at ``scan_in`` there and +0.05 ps in
-sign-off. The R5 run of r08 projected the ECO from the first stepping's
-routed layout at 236, 9 and 671 changes (limits 575, 820, 393), the top over
-the bar with 499 hold ends, and the top's hold cells at 7.40% after it. The Liberty views of each
-stepping are written from its own layout, and its SDC carries its own
-figures.
+second stepping reads -1.0 ps of hold at ``re<s>_data`` there, +2.0 ps in
+sign-off and +0.7 ps in the project's flat timing across the levels. The
+partitions' figures are r08's, whose databases r12 rebuilt byte for byte.
+The R5 run of r12 projected the ECO from the first stepping's routed layout
+at 236, 9 and 70 changes (limits 575, 820, 356), with no hold end at 10 ps.
+The Liberty views of each stepping are written from its own layout, and its
+SDC carries its own figures.
 
 The macro views inside the slices come from the ASAP7 kit's
 ``fakeregfile_128x64``, whose Liberty has a typical view only, so timing and

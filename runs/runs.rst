@@ -274,6 +274,50 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - as r08
      - as r08
+   * - r10
+     - c3680ab
+     - quad_xbar
+     - sign-off, top only, with ``--record`` (PASS)
+     - +84.6
+     - 0
+     - +5.0
+     - none
+     - 0
+     - 11,834
+     - 1,564.4 top cells only
+   * - r10
+     - c3680ab
+     - quad_xbar_s2
+     - sign-off, top only, with ``--record`` (PASS)
+     - +85.1
+     - 0
+     - +0.005 (10 ps)
+     - none
+     - 0
+     - 11,837
+     - 1,564.6 top cells only
+   * - r11
+     - a940293
+     - all six configurations
+     - release sign-off (six PASS); own checks of the second stepping FAIL (flat hold -1.3 ps)
+     - as r08 (partitions), r10 (top)
+     - 0
+     - as r08, r10
+     - none
+     - 0
+     - as r08, r10
+     - as r08, r10
+   * - r12
+     - bf8f70f
+     - all six configurations
+     - release sign-off (six PASS), own checks of both steppings PASS
+     - as r08 (partitions); top +84.6, +85.1
+     - 0
+     - as r08 (partitions); top +7.0, +2.0 (10 ps)
+     - none
+     - 0
+     - as r08 (partitions); top 11,884, 11,903
+     - top 1,568.0, 1,569.2
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -286,3 +330,6 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r07_eco.rst: the second stepping by ECO on the first stepping's routed base
 - r08_release.rst: both steppings in one whole run; the release run was refused
 - r09_release.rst: the release run, which rebuilt r08's databases byte for byte
+- r10_top.rst: the top rebuilt with rows beside its depth pins, both steppings signed off with ``--record``
+- r11_release.rst: a release run with all six configurations signed off and the second stepping's flat hold at -1.3 ps
+- r12_release.rst: the release run of v1.0

@@ -10,57 +10,55 @@ registers and the reset synchronizers. The specification is doc/plan.rst, the
 ports and registers are in doc/interface.rst, and doc/integration.rst has the
 notes for chip integration.
 
-![quad_xbar routed (run r08): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels](runs/pictures/r08_quad_xbar_routed.png)
+![quad_xbar routed (run r12): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels, the depth-port buffers along the east edge](runs/pictures/r12_quad_xbar_routed.png)
 
 ## Targets and results
 
-The figures come from run r08 (commit aefba62): one `RECORD=1 make signoff`
-in a clean checkout with an empty build folder, which rebuilt every level of
-the first stepping to GDS and views, made the second stepping from those
-routed databases by ECO, ran the sign-off command on all six configurations
-and the project's own checks on both steppings. The release run r09
-(commit 0677a44, `RELEASE=1 make signoff` in a clean checkout with an empty
-build folder) rebuilt the same databases byte for byte and gave the same
-verdicts with `--release`, each run's figures matching r08's record.
-runs/r08_release.rst and runs/r09_release.rst have the records, and
+The figures come from the release run r12 (commit bf8f70f): one
+`RELEASE=1 make signoff` in a clean checkout with an empty build folder,
+which rebuilt every level of the first stepping to GDS and views, made the
+second stepping from those routed databases by ECO, ran the sign-off command
+with `--release` on all six configurations, and ran the project's own checks
+on both steppings, the ECO count, the R5 run and the hand-off views. The
+partitions' databases of both steppings equal r08's byte for byte, so their
+figures are r08's as well. runs/r12_release.rst has the record, and
 runs/runs.rst the table of runs.
 
-First stepping: `order_slice`, `xbar` and `quad_xbar` are signed off (SIGNOFF
-PASS in r08 and r09). Second stepping: `order_slice_s2` and `xbar_s2` are signed off
-(SIGNOFF PASS in r08 and r09); `quad_xbar_s2` is not (SIGNOFF FAIL on
-frozen and electrical, and its ECO is over the 3% bar). Release 1.0 is tagged
-v1.0 on commit 0677a44, the commit that r09 built, with the top's second
-stepping not signed off.
+Both steppings of every level are signed off: SIGNOFF PASS with `--release`
+for `order_slice`, `xbar`, `quad_xbar`, `order_slice_s2`, `xbar_s2` and
+`quad_xbar_s2` in r12, and the own checks passed on both steppings
+(scan shift, four-state reset, shares and channels, flat timing, the floorplan on the routed layout). Release 1.0 is tagged v1.0 on commit bf8f70f, the commit that r12
+built.
 
-| Target | Specification | First stepping (r08) | Second stepping (r08) |
+| Target | Specification | First stepping (r12) | Second stepping (r12) |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +61.1 ps (top, timed with the partitions' views) | +7.8 ps, +46.2 ps, +39.7 ps |
-| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +0.001 ps | +5.2 ps, +2.7 ps, +0.05 ps |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +40.9 ps (func SS), hold +8.2 ps (FF), both modes, pass | setup +40.8 ps (func SS), hold +3.3 ps (FF) at 10 ps, both modes, pass |
-| Data max transition | 120 ps (first), 80 ps (second) | met at every level (worst 119.7, 101.1 and 102.5 ps) | met in the slice (79.9 ps) and the crossbar (79.6 ps); open at the top: 33 pins over 80 ps, all on 17 nets behind the slices' depth outputs (worst 106.7 ps) |
-| ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 670 of 393 (added and resized, counted from the databases); one cell moved at the top |
+| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +84.6 ps (top, timed with the partitions' views) | +7.8 ps, +46.2 ps, +85.1 ps |
+| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +7.0 ps | +5.2 ps, +2.7 ps, +2.0 ps |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +46.2 ps (func SS), hold +5.5 ps (FF), both modes, pass | setup +46.2 ps (func SS), hold +0.7 ps (FF) at 10 ps, both modes, pass |
+| Data max transition | 120 ps (first), 80 ps (second) | met at every level (worst 119.7, 101.1 and 97.8 ps) | met at every level (79.9, 79.6 and 79.0 ps) |
+| ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 99 of 356 (added and resized, counted from the databases); no cell moved |
 | Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 | same RTL |
 | Port-to-queue write | at most 7 cycles | 6 cycles (RTL, held by assertions) | same RTL |
 | Credit return | at most 4 cycles | 3 edges (RTL) | same RTL |
 | Select and pop | one cycle | one cycle; met | same RTL |
-| Cells placed, all levels | about 108,000 | 117,145 after routing (4 x 19,169 + 27,352 + 13,117, taps and fill excluded) | 118,493 (4 x 19,367 + 27,361 + 13,664) |
+| Cells placed, all levels | about 108,000 | 115,912 after routing (4 x 19,169 + 27,352 + 11,884, taps and fill excluded) | 116,732 (4 x 19,367 + 27,361 + 11,903) |
 | Outline | locked die area per level | 9,783.24, 9,627.93, 59,256.85 um2 (goals pass); top 217.728 x 272.160 um (1.25:1) | frozen (frozen check) |
 | Utilization (standard cells with taps, plus macros, over the core) | slice 52%, crossbar 50% | 53.3%, 50.3% after routing | 53.6%, 50.3% |
 | Top channels | at most 12 um | widest 10.80 um | frozen |
-| SLVT share | at most 35% of cells | 4.5%, 4.8%, 4.2% | 4.6%, 4.8%, 4.3% |
-| Hold cells | under 8% of cell area | 4.22%, 3.02%, 5.21% | 4.19%, 3.02%, 6.80% (counted from the databases) |
-| Port skew at the top | 5% of the period (47.2 ps) from the mean | 40.9 ps (SS) | frozen tree |
+| SLVT share | at most 35% of cells | 4.5%, 4.8%, 2.2% | 4.6%, 4.8%, 2.4% |
+| Hold cells | under 8% of cell area | 4.22%, 3.02%, 6.30% | 4.19%, 3.02%, 6.38% (counted from the databases) |
+| Port skew at the top | 5% of the period (47.2 ps) from the mean | 39.7 ps (SS) | frozen tree |
 | Static IR drop, at about 3.0 mW a macro | 2% in a partition, 1% on the top grid | 0.24%, 0.12%, top 0.73% (VDD) | 0.24%, 0.13%, top 0.73% |
 | Layers | partitions M1-M5, top M1-M7 | routed so; sign-off routing passes at every level | the same |
-| DRC, LVS | clean | sign-off drc and lvs pass at every level | pass in the slice and the crossbar; pass at the top too |
-| Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | slice and crossbar pass; the top passes too |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29, 26, 29 of 30; 19, 20, 18 of 20 | the same RTL and bench: 29 and 26 of 30 in the slice and the crossbar; 29 of 30 at the top |
-| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 671 of 393 projected changes (499 hold ends at the top); top hold cells 7.40% after | 286, 11 and 670 made |
+| DRC, LVS | clean | sign-off drc and lvs pass at every level | the same |
+| Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | the same |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29, 26, 29 of 30; 19, 20, 18 of 20 | the same RTL and bench |
+| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 70 of 356 projected changes (no hold end at 10 ps); hold cells 4.22%, 3.02%, 6.30% after | 286, 11 and 99 made |
 
 The drop analysis charges each macro its Liberty power plus 1.5 mW, about
 3.0 mW a macro on the workload, twice the specification's 1.5 mW, so it is
 the stricter of the two. Power on the workload at TT: 30.2 mW a slice,
-15.0 mW the crossbar, 149.4 mW all levels (r08, first stepping).
+15.0 mW the crossbar, 147.7 mW all levels (r12, first stepping).
 
 ## Status
 
@@ -79,43 +77,42 @@ Closed:
 - Constraints by mode (func, shift) for every level, in ps, with the port
   budgets counted from the mean clock arrival.
 - The layout flow from synthesis to GDS and partition views at every level
-  (`make layout`, about 15 minutes), with hold at the top repaired at the
+  (`make layout`, about 13 minutes), with hold at the top repaired at the
   fast corner alone and a post-route stage that times each corner as
   sign-off does (doc/plan.rst, section Flow and sign-off timing).
-- The first stepping, signed off at every level in the whole runs r08 and r09, with
-  the own checks (scan shift, four-state reset, shares and channels, flat
-  timing, floorplan on the routed layout) and the R5 run.
-- The second stepping of the slice and the crossbar: made by `make eco`
-  (eco/ and flow/post_route_eco.tcl) within the 3% and 8% bars and signed off
-  (signoff/order_slice_s2.toml, signoff/xbar_s2.toml) in r08.
+- The first stepping, signed off at every level in r12, with the own checks
+  (scan shift, four-state reset, shares and channels, flat timing, floorplan
+  on the routed layout) and the R5 run.
+- The second stepping of every level: made by `make eco` (eco/ and
+  flow/post_route_eco.tcl) within the 3% and 8% bars, with no cell moved,
+  and signed off (signoff/LEVEL_s2.toml) in r12, with the own checks.
 - `make signoff` builds, signs off and checks both steppings; `make handoff`
   builds the hand-off views of both, listed in doc/integration.rst.
-- Release 1.0: tag v1.0 on commit 0677a44, built by the release run r09
-  (`RELEASE=1 make signoff` in a clean checkout), with five configurations
-  signed off under the release bars and the top's second stepping not signed
-  off (below). The first attempt, `RECORD=1 RELEASE=1 make signoff` at
-  aefba62, was refused by the sign-off command, which records no figures in
-  a release run; r08 recorded them and r09 compared with them.
+- Release 1.0: tag v1.0 on commit bf8f70f, built by the release run r12.
+  The tag first stood on 0677a44 (run r09), when the top's second stepping
+  was not signed off; it was moved once all six configurations and the own
+  checks of both steppings passed.
 
-Open (signoff/pending):
+The top's second stepping was closed by a floorplan change and a hold aim
+(runs/r10_top.rst): the slices' halo of 0.54 um and a slice column 2.16 um
+further west leave rows beside the depth pins for the top's port buffers,
+and the top's post-route repair aims hold at 12 ps, 2 ps above the second
+stepping's figure, so that its ECO needs few hold cells and flat timing
+keeps a margin. The release run r11 (commit a940293) signed off all six
+configurations but read -1.3 ps of hold in the second stepping's flat timing
+at the top's inputs, before that aim was raised from 10 to 12 ps
+(runs/r11_release.rst).
 
-- The top's second stepping (signoff/pending, quad_xbar_s2). After three
-  attempts (r07; stronger slice output buffers and the limit check's own
-  list in r08; faster thresholds on paths whose slew buffer costs setup),
-  33 pins stay over 80 ps, all behind the slices' depth outputs, whose pins
-  lie on the top core's east edge with no room beside them for the ECO's
-  buffer. One output buffer grew and was moved 0.54 um, which the frozen
-  table does not list. The ECO added and resized 670 instances against the
-  bar of 393: the new base leaves 499 of the raster links' input registers
-  between 0 and 5 ps of hold at the first stepping, and each takes a hold cell
-  at 10 ps (r07's base had one such end). Its cause in the top's tree was not
-  traced. Setup (+39.7 ps), hold (+0.05 ps), hold cells (6.80%) and every
-  other sign-off check pass; the ECO count and the R5 run fail on the 3% bar.
+Open: nothing in signoff/pending. Left as they are:
+
+- The second stepping's hold at the top stands close to 0: +2.0 ps in
+  sign-off and +0.7 ps in the flat timing across the levels. The hand-off
+  timer, whose extraction reads hold about 1 ps lower, reads -1.0 ps at the
+  raster-link inputs (`re<s>_data`); sign-off's figure rules
+  (doc/integration.rst, section Steppings).
 - The top's global placement did not repeat once between two runs of the
-  same inputs at the same thread count (r08 against an earlier build of the
-  same files in the working tree): the timing-driven repair in it gave
-  200.562 and 200.854 um2, and everything after differed. r09 repeated r08
-  byte for byte, and the partitions always repeated.
+  same inputs at the same thread count (r08 against an earlier build). r09
+  repeated r08 byte for byte, and r11 repeated r10's top.
 
 ## Building and testing
 
