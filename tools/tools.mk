@@ -44,12 +44,20 @@ BUILD_REAL := $(realpath build)
 # SYNTHESIS
 # build/LEVEL/synth holds the netlist, the func and shift SDC as one file each
 # (mode settings, then the level's constraints) and the stages for equivalence.
+# Like the layout's stages, each file here is made again when the content of
+# its inputs changes: the SDC is written anew only where it differs, and the
+# netlist follows a stamp of checksums of the RTL, SDC, script and Liberty.
 define synth_level
-build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc: build/$(1)/synth/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/$(1).sdc
+build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc: build/$(1)/synth/$(1)_%.sdc: FORCE constraints/$(1)_%.sdc constraints/$(1).sdc
 	@mkdir -p $$(@D)
-	cat $$^ > $$@
+	@cat constraints/$(1)_$$*.sdc constraints/$(1).sdc > $$@.$$$$$$$$.new
+	@cmp -s $$@.$$$$$$$$.new $$@ && rm $$@.$$$$$$$$.new || mv $$@.$$$$$$$$.new $$@
 
-build/$(1)/synth/$(1).v: $$(RTL_$(1)) build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc tools/synth.tcl
+build/$(1)/synth/synth.inputs: FORCE $$(RTL_$(1)) build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc
+	$$(call write_stamp,$$@,$$(RTL_$(1)) build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc \
+	  tools/synth.tcl tools/tools.mk $$(SLOW_LIBS) $$(MACRO_LIB))
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/synth.inputs
 	rm -rf build/$(1)/synth/stages
 	$$(GATESYN) tools/synth.tcl -level $(1) -out build/$(1)/synth -threads $$(THREADS) \
 	    -sdc build/$(1)/synth/$(1)_func.sdc -boxes "$$(BOXES_$(1))" -allow "$$(ALLOW_$(1))" \
