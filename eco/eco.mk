@@ -8,7 +8,7 @@ ECO_TIMER    ?= openroad -no_splash
 # The ECO routes at a thread count of its own, so that it repeats exactly
 # whatever the first stepping's layout ran at.
 ECO_THREADS  := 4
-ECO_SCRIPTS  := flow/post_route_eco.tcl flow/eco_common.tcl flow/eco_timing.tcl flow/eco_extract.tcl
+ECO_SCRIPTS  := flow/post_route_eco.tcl flow/eco_common.tcl flow/eco_timing.tcl flow/extract.tcl
 
 PARTITION_VIEWS_S2_quad_xbar := $(foreach part,$(PARTITIONS_quad_xbar),\
   $(ECO_ROOT)/$(part)/views/$(part).lef \
@@ -19,12 +19,11 @@ eco_env = LEVEL=$(1) BUILD_ROOT=$(ECO_ROOT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SE
   SDC_FILES="$(SDC_$(1)) $(ECO_SDC)" ECO_SETTINGS=$(ECO_SETTINGS) ECO_TIMER="$(ECO_TIMER)"
 
 # $(1) level, $(2) stamp, $(3) inputs: a checksum file that changes only with
-# the content of the inputs, as the base flow's stages keep.
+# the content of the inputs, as the base flow's stages keep, the kit's
+# included.
 define eco_stamp
-$(ECO_ROOT)/$(1)/$(2).inputs: FORCE $(3)
-	@mkdir -p $$(@D)
-	@md5sum $(3) $(FLOW_COMMON) flow/settings/$(1).tcl $(FLOW_SETTINGS) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(ECO_ROOT)/$(1)/$(2).inputs: FORCE $(3) $(KIT_STAMP)
+	$$(call write_stamp,$$@,$(3) $(FLOW_COMMON) flow/settings/$(1).tcl $(FLOW_SETTINGS) $(KIT_STAMP))
 endef
 
 define eco_level
@@ -33,12 +32,12 @@ $(call eco_stamp,$(1),eco,$(BUILD_ROOT)/$(1)/final.odb $(ECO_SCRIPTS) $(ECO_SETT
 
 $(ECO_ROOT)/$(1)/final.odb: $(ECO_ROOT)/$(1)/eco.inputs
 	@echo "$(1): second stepping ECO"
-	@$(call eco_env,$(1)) ECO_INPUT=$(BUILD_ROOT)/$(1)/final.odb ECO_OUTPUT=$(ECO_ROOT)/$(1)/final \
+	@$(call eco_env,$(1)) ECO_INPUT=$(BUILD_ROOT)/$(1)/final.odb ECO_OUTPUT=$(ECO_ROOT)/$(1)/final ECO_EXTRACT=1 \
 	  $(call PNR_AT,$(ECO_THREADS)) flow/post_route_eco.tcl > $(ECO_ROOT)/$(1)/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_ROOT)/$(1)/eco.log; exit 1; }
 	@grep -E '^eco round' $(ECO_ROOT)/$(1)/eco.log
 
-$(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/final.v: $(ECO_ROOT)/$(1)/final.odb
+$(ECO_ROOT)/$(1)/final.def $(ECO_ROOT)/$(1)/final.v $(ECO_ROOT)/$(1)/final.spef: $(ECO_ROOT)/$(1)/final.odb
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_view,$(1),$(corner))))
 $(ECO_ROOT)/$(1)/views/$(1).lef: $(ECO_ROOT)/$(1)/views/$(1)_slow.lib
@@ -64,8 +63,8 @@ endef
 # Each timing view is written one corner a session, from the level's own
 # constraints with the stepping's lines after them.
 define eco_view
-$(call eco_stamp,$(1),views/$(2),$(ECO_ROOT)/$(1)/final.odb flow/views.tcl $(SDC_$(1)) $(ECO_SDC) \
-  $(PARTITION_VIEWS_S2_$(1)))
+$(call eco_stamp,$(1),views/$(2),$(ECO_ROOT)/$(1)/final.odb $(ECO_ROOT)/$(1)/final.spef flow/views.tcl \
+  $(SDC_$(1)) $(ECO_SDC) $(PARTITION_VIEWS_S2_$(1)))
 
 $(ECO_ROOT)/$(1)/views/$(1)_$(2).lib: $(ECO_ROOT)/$(1)/views/$(2).inputs
 	@echo "$(1): second stepping $(2) view"

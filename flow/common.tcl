@@ -338,12 +338,58 @@ proc set_via_resistances {} {
   }
 }
 
+# The routing stage's repair rounds alone estimate on the place-and-route
+# tool's own extraction of its database.
 proc extract_for_timing {name} {
   set spef [file join $::build_dir $name.spef]
   set_via_resistances
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+}
+
+# The extraction that sign-off runs, in a session of OpenROAD on the DEF, since
+# the place-and-route tool's own reads the router's wires with more
+# capacitance. ECO_TIMER can name another command line for it.
+proc extract_def {def spef log} {
+  set timer {openroad -no_splash}
+  if {[info exists ::env(ECO_TIMER)] && $::env(ECO_TIMER) ne ""} {
+    set timer $::env(ECO_TIMER)
+  }
+  set ::env(EXTRACT_DEF) [file normalize $def]
+  set ::env(EXTRACT_SPEF) [file normalize $spef]
+  file delete $spef
+  if {[catch {exec {*}$timer -threads 1 -exit [file join $::flow_dir extract.tcl] >& $log}]
+      || ![file exists $spef] || [file size $spef] == 0} {
+    fail "extraction of $def failed, see $log"
+  }
+}
+
+# Every driver with a load must have parasitics once a SPEF is read. A driver
+# without loads needs none, so tie cells and unread inputs are let pass.
+proc check_annotation {} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set bare {}
+  foreach line [split [string trim $annotation] \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^\s*(\S+)$} $line -> name]} {
+      fail "unparsed line in the annotation report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet $name]
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend bare $name
+    }
+  }
+  if {[llength $bare] > 0} {
+    fail "[llength $bare] loaded drivers have no parasitics, such as [lrange $bare 0 4]"
+  }
 }
 
 # Behind a built tree the SDC counts the port budgets from the registers'

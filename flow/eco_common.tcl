@@ -73,24 +73,3 @@ proc read_signoff_libraries {corner copies} {
     read_liberty [partition_view $master ${master}_$corner.lib]
   }
 }
-
-# VIA RESISTANCE
-# The platform gives each cut's resistance to the estimates alone, in kOhm.
-# Sign-off sets the same figures on the technology before extraction, so the
-# clock arrivals read here agree with its own.
-proc set_via_resistance {} {
-  set stream [open $::platform/setRC.tcl]
-  set text [read $stream]
-  close $stream
-  set cuts [regexp -all -line -inline {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text]
-  if {[llength $cuts] == 0} {
-    fail "$::platform/setRC.tcl gives no via resistance"
-  }
-  foreach {line layer resistance} $cuts {
-    set cut [[ord::get_db_tech] findLayer $layer]
-    if {$cut eq "NULL"} {
-      fail "setRC.tcl names the cut layer $layer, which the technology lacks"
-    }
-    $cut setResistance [expr {$resistance * 1000.0}]
-  }
-}

@@ -14,7 +14,37 @@ FLOW_COMMON := flow/common.tcl flow/settings/partitions.tcl
 
 # The post-route repair times each mode and corner in a session of its own on
 # the sign-off extraction, and mends only the ends below its margins.
-POST_ROUTE_SCRIPTS := flow/eco_common.tcl flow/eco_timing.tcl flow/eco_extract.tcl
+POST_ROUTE_SCRIPTS := flow/eco_common.tcl flow/eco_timing.tcl flow/extract.tcl
+
+# KIT
+# Every file of the kit that a stage reads: technology and cell LEF, Liberty at
+# each corner, the macro's views, the parasitics script, the extraction rules,
+# the tracks and the GDS that the stream merges. Their checksums stand in one
+# file, which every stamp takes in.
+KIT_CORNERS := SS TT FF
+KIT_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(foreach corner,$(KIT_CORNERS),$(foreach vt,RVT LVT SLVT,\
+    $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(corner)_nldm_211120.lib.gz) \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib)) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/openRoad/make_tracks.tcl \
+  $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_STAMP := $(BUILD_ROOT)/kit.inputs
+
+# STAMPS
+# A stamp is a file of checksums that is replaced only when its content
+# changes. Each make writes its draft under a name of its own, so that two
+# makes side by side never share a draft, and moves it into place at once.
+# $(1) stamp, $(2) files whose checksums it holds.
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@md5sum $(2) > $(1).$$$$$$$$.new && { cmp -s $(1).$$$$$$$$.new $(1) && rm $(1).$$$$$$$$.new || mv $(1).$$$$$$$$.new $(1); }
+endef
+
+$(KIT_STAMP): FORCE
+	$(call write_stamp,$@,$(KIT_FILES))
 
 $(foreach level,$(FLOW_LEVELS),\
   $(eval NETLIST_$(level) ?= $(BUILD_ROOT)/$(level)/synth/$(level).v)\
@@ -39,12 +69,16 @@ FORCE:
 # STAGE RULE
 # $(1) level, $(2) stage, $(3) script, $(4) input files, $(5) product.
 # A stage runs again when the content of its inputs changes, as its .inputs
-# file of checksums records, not when their dates alone change.
+# file of checksums records, not when their dates alone change. Besides the
+# files named, every stage reads the flow's common scripts, the level's
+# settings, the kit and, at a level with partitions, their abstracts and
+# timing views.
+flow_stamp_files = $(4) $(FLOW_COMMON) flow/settings/$(1).tcl $(FLOW_SETTINGS) flow/$(3) \
+  $(KIT_STAMP) $(PARTITION_VIEWS_$(1))
+
 define flow_stamp
-$(BUILD_ROOT)/$(1)/$(2).inputs: FORCE $(4)
-	@mkdir -p $$(@D)
-	@md5sum $(4) $(FLOW_COMMON) flow/settings/$(1).tcl $(FLOW_SETTINGS) flow/$(3) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(BUILD_ROOT)/$(1)/$(2).inputs: FORCE $(4) $(KIT_STAMP) $(PARTITION_VIEWS_$(1))
+	$$(call write_stamp,$$@,$(call flow_stamp_files,$(1),$(2),$(3),$(4)))
 endef
 
 define flow_stage
@@ -59,10 +93,10 @@ $(BUILD_ROOT)/$(1)/$(or $(5),$(2).odb): $(BUILD_ROOT)/$(1)/$(2).inputs
 endef
 
 # Each timing view is written in a session with its corner alone, and the
-# abstract with the slow one.
+# abstract with the slow one, from the finished layout and its extraction.
 define flow_view
-$(call flow_stamp,$(1),views/$(2),views.tcl,$(BUILD_ROOT)/$(1)/final.odb $(SDC_$(1)) \
-  $(if $(PARTITIONS_$(1)),$(PARTITION_VIEWS_$(1))))
+$(call flow_stamp,$(1),views/$(2),views.tcl,\
+  $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.spef $(SDC_$(1)))
 
 $(BUILD_ROOT)/$(1)/views/$(1)_$(2).lib: $(BUILD_ROOT)/$(1)/views/$(2).inputs
 	@echo "$(1): $(2) view"
@@ -97,17 +131,18 @@ $(BUILD_ROOT)/$(1)/9_post_route.odb: $(BUILD_ROOT)/$(1)/9_post_route.inputs
 	@$(flow_env) ECO_INPUT=$(BUILD_ROOT)/$(1)/9_detail_route.odb ECO_OUTPUT=$(BUILD_ROOT)/$(1)/9_post_route \
 	  $(PNR) flow/post_route_eco.tcl > $(BUILD_ROOT)/$(1)/9_post_route.log 2>&1 \
 	  || { tail -n 30 $(BUILD_ROOT)/$(1)/9_post_route.log; exit 1; }
+# The finish stage writes the database, DEF and netlist, and the DEF's
+# extraction as sign-off runs it.
 $(call flow_stage,$(1),10_finish,finish.tcl,\
-  $(BUILD_ROOT)/$(1)/9_post_route.odb $(SDC_$(1)),final.odb)
+  $(BUILD_ROOT)/$(1)/9_post_route.odb $(SDC_$(1)) flow/extract.tcl,final.odb)
 
-$(BUILD_ROOT)/$(1)/final.def: $(BUILD_ROOT)/$(1)/final.odb
+$(BUILD_ROOT)/$(1)/final.def $(BUILD_ROOT)/$(1)/final.v $(BUILD_ROOT)/$(1)/final.spef: $(BUILD_ROOT)/$(1)/final.odb
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call flow_view,$(1),$(corner))))
 $(BUILD_ROOT)/$(1)/views/$(1).lef: $(BUILD_ROOT)/$(1)/views/$(1)_slow.lib
 
 # The GDS stream is checked by its inputs' content like the stages.
-$(call flow_stamp,$(1),gds,gds.py,$(BUILD_ROOT)/$(1)/final.def $(PARTITION_GDS_$(1)) \
-  $(if $(PARTITIONS_$(1)),$(PARTITION_VIEWS_$(1))))
+$(call flow_stamp,$(1),gds,gds.py,$(BUILD_ROOT)/$(1)/final.def $(PARTITION_GDS_$(1)))
 
 $(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/gds.inputs
 	@echo "$(1): gds"
@@ -115,7 +150,12 @@ $(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/gds.inputs
 	  -rd partitions="$(PARTITIONS_$(1))" > $(BUILD_ROOT)/$(1)/gds.log 2>&1 \
 	  || { tail -n 30 $(BUILD_ROOT)/$(1)/gds.log; exit 1; }
 
-$(BUILD_ROOT)/$(1)/$(1).png: $(BUILD_ROOT)/$(1)/$(PICTURE_STAGE).odb flow/picture.tcl
+# The picture is drawn again when the content of its DEF or script changes.
+$(call flow_stamp,$(1),picture,picture.tcl,$(BUILD_ROOT)/$(1)/$(PICTURE_STAGE).def)
+
+$(BUILD_ROOT)/$(1)/$(PICTURE_STAGE).def: $(BUILD_ROOT)/$(1)/$(PICTURE_STAGE).odb
+
+$(BUILD_ROOT)/$(1)/$(1).png: $(BUILD_ROOT)/$(1)/picture.inputs
 	@echo "$(1): picture"
 	@QT_QPA_PLATFORM=offscreen $(flow_env) PICTURE_DEF=$(BUILD_ROOT)/$(1)/$(PICTURE_STAGE).def \
 	  $(VIEWER) flow/picture.tcl > $(BUILD_ROOT)/$(1)/picture.log 2>&1 \

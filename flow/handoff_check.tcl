@@ -1,10 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir eco_common.tcl]
 
 set mode         $::env(HANDOFF_MODE)
+set corner       $::env(HANDOFF_CORNER)
 set stepping_dir [file normalize $::env(HANDOFF_DIR)]
 set views        [file join $stepping_dir $level]
 set reports      [file normalize $::env(HANDOFF_REPORTS)]
 set corners      {slow typical fast}
+file mkdir $reports
 
 proc contents {file} {
   if {![file exists $file] || [file size $file] == 0} {
@@ -20,16 +23,16 @@ proc contents {file} {
 if {![regexp -line "^MACRO $level\$" [contents [file join $views $level.lef]]]} {
   fail "$level.lef holds no macro $level"
 }
-foreach corner $corners {
-  if {![regexp "cell \\(\"?$level\"?\\)" [contents [file join $views ${level}_$corner.lib]]]} {
-    fail "${level}_$corner.lib holds no cell $level"
+foreach each $corners {
+  if {![regexp "cell \\(\"?$level\"?\\)" [contents [file join $views ${level}_$each.lib]]]} {
+    fail "${level}_$each.lib holds no cell $level"
   }
 }
 contents [file join $views $level.gds]
 
 # The SDC must stand alone, so it may source nothing and call none of the
 # procedures that find the mean arrival.
-set sdc [file join $views ${level}_$mode.sdc]
+set sdc [file join $views ${level}_${mode}_$corner.sdc]
 set text [contents $sdc]
 foreach word {source at_mean_arrival mean_clock_arrival clock_tree_built} {
   if {[regexp -line "^\[^#\]*\\m$word\\M" $text]} {
@@ -38,97 +41,56 @@ foreach word {source at_mean_arrival mean_clock_arrival clock_tree_built} {
 }
 
 # TIMING FROM THE HAND-OFF ALONE
-# The design is linked from Liberty alone, as a timer at the chip would read
-# it. The partitions' views come from the same hand-off. Taps and fill have no
-# timing view and stay empty boxes, but no other cell may.
+# One mode at one corner, as sign-off times them, in the timer that sign-off
+# runs: the kit's views, the level's netlist, parasitics and SDC, and the
+# partitions' abstracts and timing views from the same hand-off.
 proc partition_view {master file} {
   file join $::stepping_dir $master $file
 }
-read_libraries $corners
+suppress_msg 1212
+read_signoff_libraries $corner [file join $reports liberty]
+read_physical
 read_verilog [file join $views $level.v]
 link_design $level
-set boxes [dict create]
+set bare {}
 foreach cell [get_cells *] {
   if {[get_lib_cells -quiet -of_objects $cell] eq ""} {
-    dict incr boxes [get_property $cell ref_name]
-  }
-}
-dict for {master count} $boxes {
-  if {![string match TAPCELL_* $master] && ![string match FILLER* $master] && ![string match DECAP* $master]} {
-    fail "$count cells of $master have no timing view"
-  }
-}
-foreach corner $corners {
-  read_spef -corner $corner [file join $views ${level}_$corner.spef]
-}
-
-# A driver without loads needs no parasitics, so unread inputs and spare
-# buffers are let pass.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare {}
-foreach line [split [string trim $annotation] \n] {
-  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] || [string trim $line] eq ""} {
-    continue
-  }
-  if {![regexp {^\s*(\S+)$} $line -> name]} {
-    fail "unparsed line in the annotation report: $line"
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin ne ""} {
-    set net [get_nets -quiet -of_objects $pin]
-  } else {
-    set net [get_nets -quiet $name]
-  }
-  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-    lappend bare $name
+    set master [get_property $cell ref_name]
+    if {![string match TAPCELL_* $master] && ![string match FILLER* $master] && ![string match DECAP* $master]} {
+      lappend bare $master
+    }
   }
 }
 if {[llength $bare] > 0} {
-  fail "[llength $bare] loaded drivers have no parasitics, such as [lrange $bare 0 4]"
+  fail "[llength $bare] cells have no timing view, such as [lrange [lsort -unique $bare] 0 4]"
 }
+set spef [file join $views ${level}_$corner.spef]
+read_spef $spef
+check_annotation
 
-# The timer reports the first corner's annotation alone, so every other
-# corner's file must annotate the same nets.
-proc spef_nets {file} {
-  set names {}
-  set map [dict create]
-  set stream [open $file]
-  while {[gets $stream line] >= 0} {
-    if {[regexp {^\*D_NET (\S+)} $line -> net]} {
-      if {[dict exists $map $net]} {
-        set net [dict get $map $net]
-      }
-      lappend names $net
-    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
-      dict set map $index $name
-    }
-  }
-  close $stream
-  lsort $names
-}
-
-set first [lindex $corners 0]
-set nets [spef_nets [file join $views ${level}_$first.spef]]
-foreach corner [lrange $corners 1 end] {
-  if {[spef_nets [file join $views ${level}_$corner.spef]] ne $nets} {
-    fail "${level}_$corner.spef does not annotate the nets of ${level}_$first.spef"
-  }
-}
-
-set log [file join $reports check_${mode}_sdc.log]
+set log [file join $reports check_${mode}_${corner}_sdc.log]
 log_begin $log
 read_sdc $sdc
 log_end
-set unmatched [regexp -all -line -inline {^.*(?:not found|does nothing|matches nothing|[Ee]rror).*$} [contents $log]]
+if {![file exists $log]} {
+  fail "the SDC read left no log"
+}
+set stream [open $log]
+set unmatched [regexp -all -line -inline {^.*(?:not found|does nothing|matches nothing|[Ee]rror).*$} [read $stream]]
+close $stream
 if {[llength $unmatched] > 0} {
   fail "the SDC does not read cleanly:\n[join $unmatched \n]"
 }
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_spef $spef
 
 # SLACK AGAINST THE WRITING SESSION
-# Both sessions must agree to 0.05 ps at the fast corner.
-proc worst_slack {side corner args} {
+# Both sessions must agree to 0.05 ps.
+proc worst_slack {side args} {
   set worst ""
-  foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 {*}$args] {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
     set slack [get_property $end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -137,33 +99,32 @@ proc worst_slack {side corner args} {
   return $worst
 }
 
-set expected [file join $reports slack_$mode.txt]
-set checked 0
+set expected [file join $reports slack_${mode}_$corner.txt]
+set found [dict create]
 foreach line [split [string trim [contents $expected]] \n] {
-  if {![regexp {^(setup|hold) (\S+) (-?[0-9.]+)$} $line -> kind corner written]} {
+  if {![regexp {^(setup|hold) (-?[0-9.]+)$} $line -> kind written]} {
     fail "unparsed line in $expected: $line"
   }
-  set read [worst_slack [dict get {setup max hold min} $kind] $corner]
+  set read [sta::time_sta_ui [sta::worst_slack_cmd [dict get {setup max hold min} $kind]]]
   if {$read eq "" || abs($read - $written) > 0.05} {
-    fail "$kind slack at $corner is $read ps from the hand-off and $written ps where the SDC was written"
+    fail "$kind slack is $read ps from the hand-off and $written ps where the SDC was written"
   }
-  incr checked
+  dict set found $kind $read
 }
-if {$checked != 2} {
-  fail "$expected gives $checked slack figures, not 2"
+if {[dict size $found] != 2} {
+  fail "$expected gives [dict size $found] slack figures, not 2"
 }
 
-set out [open [file join $reports slack_${mode}_corners.txt] w]
-foreach corner $corners {
-  puts $out [format "%-8s setup %8.2f  hold %8.2f" $corner [worst_slack max $corner] [worst_slack min $corner]]
-}
+set out [open [file join $reports readback_${mode}_$corner.txt] w]
+puts $out [format "setup %.3f" [dict get $found setup]]
+puts $out [format "hold %.3f" [dict get $found hold]]
 close $out
 
 # CLOCK ARRIVALS
 # Each register's arrival is the midpoint of its early and late arrival, as
 # the port budgets take it. Partitions, macros and clock gates are no sinks.
-proc arrival {pin clock corner} {
-  with_output_to_variable report [list report_arrival -scene $corner -digits 4 $pin]
+proc arrival {pin clock} {
+  with_output_to_variable report [list report_arrival -digits 4 $pin]
   if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $report -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
@@ -207,7 +168,7 @@ foreach label {early late} {
 set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
 set references [lmap item $references {regsub {^-reference_pin \[get_pins \{(.*)\}\]$} $item {\1}}]
 
-set out [open [file join $reports clocks_$mode.rpt] w]
+set out [open [file join $reports clocks_${mode}_$corner.rpt] w]
 puts $out [format "%-6s %-8s %8s %24s %24s  %s" clock corner mean "registers from mean" "port registers" "groups and reference"]
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
@@ -227,40 +188,38 @@ foreach clock [all_clocks] {
       lappend sinks [get_full_name $cell] $pin
     }
   }
-  foreach corner $corners {
-    set all {}
-    set at_ports {}
-    set in_group [dict create]
-    foreach {cell pin} $sinks {
-      set time [arrival $pin $name $corner]
-      if {$time eq ""} {
-        continue
-      }
-      lappend all $time
-      if {[dict exists $port_cells $cell]} {
-        lappend at_ports $time
-      }
-      if {[dict exists $group_of $cell]} {
-        dict lappend in_group [dict get $group_of $cell] $time
-      }
+  set all {}
+  set at_ports {}
+  set in_group [dict create]
+  foreach {cell pin} $sinks {
+    set time [arrival $pin $name]
+    if {$time eq ""} {
+      continue
     }
-    if {[llength $all] == 0} {
-      fail "no register of $name has a rising arrival at $corner"
+    lappend all $time
+    if {[dict exists $port_cells $cell]} {
+      lappend at_ports $time
     }
-    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
-    set line [format "%-6s %-8s %8.1f %5d %+8.1f to %+6.1f %5d %+8.1f to %+6.1f" $name $corner $mean \
-      {*}[spread $all $mean] {*}[spread $at_ports $mean]]
-    dict for {label times} $in_group {
-      append line [format "  %s %d %+.1f to %+.1f" $label {*}[spread $times $mean]]
+    if {[dict exists $group_of $cell]} {
+      dict lappend in_group [dict get $group_of $cell] $time
     }
-    foreach pin $references {
-      set time [arrival [get_pins $pin] $name $corner]
-      if {$time ne ""} {
-        append line [format "  reference %+.1f" [expr {$time - $mean}]]
-      }
-    }
-    puts $out $line
   }
+  if {[llength $all] == 0} {
+    fail "no register of $name has a rising arrival at $corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+  set line [format "%-6s %-8s %8.1f %5d %+8.1f to %+6.1f %5d %+8.1f to %+6.1f" $name $corner $mean \
+    {*}[spread $all $mean] {*}[spread $at_ports $mean]]
+  dict for {label times} $in_group {
+    append line [format "  %s %d %+.1f to %+.1f" $label {*}[spread $times $mean]]
+  }
+  foreach pin $references {
+    set time [arrival [get_pins $pin] $name]
+    if {$time ne ""} {
+      append line [format "  reference %+.1f" [expr {$time - $mean}]]
+    }
+  }
+  puts $out $line
 }
 foreach pin $references {
   puts $out "reference pin $pin"
@@ -268,9 +227,9 @@ foreach pin $references {
 close $out
 
 # PORT TIMING
-# Worst setup slack at the slow corner and hold slack at the fast corner of
-# each port group, with the SDC's budgets outside the block. Bits and
-# instance numbers are folded, so re0_data[5] counts under re#_data.
+# Worst setup and hold slack of each port group at this corner, with the
+# SDC's budgets outside the block. Bits and instance numbers are folded, so
+# re0_data[5] counts under re#_data.
 set port_groups [dict create]
 foreach port [concat $data_inputs [all_outputs]] {
   set name [get_full_name $port]
@@ -278,18 +237,18 @@ foreach port [concat $data_inputs [all_outputs]] {
   dict lappend port_groups [list $key [get_property $port direction]] $port
 }
 
-set out [open [file join $reports ports_$mode.rpt] w]
-puts $out [format "%-22s %-6s %6s %14s %14s" group dir ports "setup (slow)" "hold (fast)"]
+set out [open [file join $reports ports_${mode}_$corner.rpt] w]
+puts $out [format "%-22s %-6s %6s %14s %14s" group dir ports "setup ($corner)" "hold ($corner)"]
 foreach key [lsort [dict keys $port_groups]] {
   lassign $key group direction
   set ports [dict get $port_groups $key]
   set to [expr {$direction eq "input" ? "-from" : "-to"}]
   set slacks {}
-  foreach {side corner} {max slow min fast} {
-    set slack [worst_slack $side $corner $to $ports]
+  foreach side {max min} {
+    set slack [worst_slack $side $to $ports]
     lappend slacks [expr {$slack eq "" ? "untimed" : [format %.1f $slack]}]
   }
   puts $out [format "%-22s %-6s %6d %14s %14s" $group $direction [llength $ports] {*}$slacks]
 }
 close $out
-puts "PASS: $level $mode reads back from the hand-off alone"
+puts "PASS: $level $mode at $corner reads back from the hand-off alone"

@@ -24,11 +24,7 @@ proc time_layout {def tag} {
   file mkdir $dir
   set ::env(ECO_DEF) $def
   set ::env(ECO_SPEF) [file join $dir parasitics.spef]
-  set ::session_threads 1
-  set channel [run_timer eco_extract.tcl [file join $dir extract.log]]
-  if {[catch {close $channel}]} {
-    fail "extraction of $def failed, see $dir/extract.log"
-  }
+  extract_def $def $::env(ECO_SPEF) [file join $dir extract.log]
 
   set ::session_threads [expr {max(1, $::eco_threads / (2 * [llength $::eco_modes]))}]
   set sessions {}
@@ -834,6 +830,11 @@ if {$antennas > 0} {
 write_db  $output.odb
 write_def $output.def
 write_verilog $output.v
+# The second stepping's views and hand-off read its finished layout's
+# extraction, as the first stepping's read that of the finish stage.
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+  extract_def $output.def $output.spef $output.extract.log
+}
 
 # RECORD
 # The last round's timing and the cells that the ECO resized, by their base

@@ -1,14 +1,16 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # One corner a session: with several loaded, every timing view would take the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. The wires are those of the finished layout's
+# extraction, which sign-off runs alike on the DEF.
 set corner $::env(VIEW_CORNER)
 set view_dir [file join $build_dir views]
 file mkdir $view_dir
 read_libraries $corner
 read_db [file join $build_dir final.odb]
-source $platform/setRC.tcl
-extract_for_timing views/$corner
+read_spef [file join $build_dir final.spef]
+
+check_annotation
 
 # CONSTRAINTS WITHOUT DRIVERS
 # A driving cell on the clock port would be counted into every arc of the

@@ -52,11 +52,13 @@ layout_checks() {
     --early build/quad_xbar/synth/quad_xbar.v --out build/signoff/quad_xbar.early
 }
 layout_checks
+run_check handoff_compare_cases make handoff-compare-cases
 wait
 
 # SUMMARY
 expected="function_order_slice function_xbar function_quad_xbar synthesis place_order_slice
-  equivalence_order_slice floorplan_order_slice early_order_slice early_xbar early_quad_xbar"
+  equivalence_order_slice floorplan_order_slice early_order_slice early_xbar early_quad_xbar
+  handoff_compare_cases"
 passed=0
 failed=0
 for name in $expected; do

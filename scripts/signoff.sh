@@ -82,7 +82,13 @@ done
 STEPS+=(own_checks r5 own_checks_s2 eco_count)
 
 # VIEWS
-step handoff make -k handoff
+# The hand-off of both steppings, each mode and corner a session, then its
+# read-back held to the sign-off runs' figures.
+step handoff make -k -j6 handoff
+STEPS+=(handoff_compare)
+if passed handoff; then
+  step handoff_compare make handoff-compare
+fi
 
 # SUMMARY
 # A step that never ran has no status, and counts as failed.
