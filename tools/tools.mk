@@ -50,8 +50,8 @@ BUILD_REAL := $(realpath build)
 define synth_level
 build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc: build/$(1)/synth/$(1)_%.sdc: FORCE constraints/$(1)_%.sdc constraints/$(1).sdc
 	@mkdir -p $$(@D)
-	@cat constraints/$(1)_$$*.sdc constraints/$(1).sdc > $$@.$$$$$$$$.new
-	@cmp -s $$@.$$$$$$$$.new $$@ && rm $$@.$$$$$$$$.new || mv $$@.$$$$$$$$.new $$@
+	@cat constraints/$(1)_$$*.sdc constraints/$(1).sdc > $$@.$$$$$$$$.new && \
+	  { cmp -s $$@.$$$$$$$$.new $$@ && rm $$@.$$$$$$$$.new || mv $$@.$$$$$$$$.new $$@; }
 
 build/$(1)/synth/synth.inputs: FORCE $$(RTL_$(1)) build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc
 	$$(call write_stamp,$$@,$$(RTL_$(1)) build/$(1)/synth/$(1)_func.sdc build/$(1)/synth/$(1)_shift.sdc \
