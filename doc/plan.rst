@@ -1076,6 +1076,22 @@ late one. The partitions' differences of 3 to 6 ps were not traced. No margin
 is derived from the two-corner figures; they only steer the repair before
 routing.
 
+One extraction serves every timing figure that the project reports or hands
+off: the finish stage, and the second stepping's ECO at its end, extract the
+DEF as sign-off does (the kit's rules, per-cut via resistances, one file for
+every corner, since the kit has one set of rules). The partitions' timing
+views are written from that SPEF one corner a session, so the top is laid
+out, repaired and signed off against models of the partitions as sign-off
+times them; the hand-off carries the same SPEF, and its read-back times each
+level, mode and corner from the hand-off files in sign-off's timer, held to
+sign-off's worst setup and hold to 0.5 ps. Until run r12 the views and the
+hand-off SPEF came from the place-and-route tool's extraction of its
+database, which carries 7.8 to 9.0% more capacitance in the partitions (run
+r05): the top was closed against models of other parasitics than those
+signed off, and the hand-off read 3.0 ps less hold at the top's second
+stepping than sign-off (run r12). The routing stage's own repair rounds still estimate on
+that extraction, and no figure is reported from them.
+
 Clock gates
 -----------
 

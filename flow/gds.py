@@ -63,5 +63,8 @@ for cell in list(layout.top_cells()):
 
 missing = [cell.name for cell in layout.each_cell() if cell.name in masters and cell.is_empty()]
 print(f"cells without a layout, kept as black boxes: {sorted(set(missing))}")
-layout.write(os.path.join(build, "final.gds"))
+# The stream carries no dates, so that the same layout gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(os.path.join(build, "final.gds"), save_options)
 print(f"wrote {os.path.join(build, 'final.gds')}")

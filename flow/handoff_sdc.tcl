@@ -50,6 +50,11 @@ set stream [open $written]
 set text [read $stream]
 close $stream
 regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+# The writer's date line is dropped, so that the same layout gives the same
+# file.
+if {[regsub -line {^# (Mon|Tue|Wed|Thu|Fri|Sat|Sun) [A-Z][a-z]{2} +[0-9]+ [0-9:]+ [0-9]{4}\n} $text {} text] != 1} {
+  fail "the written SDC has no date line where one was expected"
+}
 set stream [open [file join $views ${level}_${mode}_$corner.sdc] w]
 puts $stream "# $level, mode $mode, $corner corner, stepping $::env(HANDOFF_STEPPING): [join $::env(SDC_FILES) {, }]"
 puts $stream "# Written on the routed netlist with propagated clocks. The reference pins were resolved at the $corner corner alone."
