@@ -71,8 +71,16 @@ set pass_stages {
   {u_pass_through.stage2_data_q} south
 }
 set pass_rows 6
-set pass_repeater BUFx4_ASAP7_75t_R   ;# about 80 ps of slew over one slice of M7
-set pass_inverter INVx4_ASAP7_75t_R
+# The repeaters and the inverter between the stages drive one slice of M7
+# each (about 65 um), and the second stepping's 80 ps must hold there in the
+# first stepping already, since the ECO may only size them in place. BUFx4
+# and INVx4 read up to 98 ps there, and where no larger size fitted beside
+# its neighbours two nets stayed above 80 ps after the ECO (a trial build
+# before run r13: 93.95 and 83.20 ps). BUFx6f and INVx6 give about a third
+# less transition into the same wire (the kit's SS tables at 23 fF: 61
+# against 91 ps, 62 against 87 ps).
+set pass_repeater BUFx6f_ASAP7_75t_R
+set pass_inverter INVx6_ASAP7_75t_R
 
 # PORT BUFFERS
 # Every input register here sits beside its port. Hold repair gives each the
