@@ -132,12 +132,16 @@ set hold_margin  -2
 # the cells (about 390). So the post-route repair (flow/post_route_eco.tcl),
 # which times the routed wires with the sign-off extraction, repairs hold
 # here against the second stepping's 10 ps already, growing the hold cell in
-# front of an end where it fits, at a quarter of a new cell's area. Flat
-# timing across the levels, from the hand-off SDC's reference pin, reads
-# these inputs about 1.3 ps worse than sign-off reads the top alone (run r11:
-# -1.3 ps flat at 10 ps against +0.005 ps), so the repair aims 2 ps above the
-# second stepping's figure; the second stepping's ECO keeps the same aim.
-set eco_hold_uncertainty 12
+# front of an end where it fits, at a quarter of a new cell's area.
+# Flat timing across the levels counts the port budgets from the mean of all
+# the registers, the partitions' included, whose nearest register at FF
+# arrives 6.3 ps before the one that the top's own SDC (and sign-off, and the
+# hand-off) names (run r13: scan_in[18] into the crossbar at -4.1 ps flat and
+# +2.2 ps from the hand-off SDC, second stepping). The repair therefore aims
+# 8 ps above the second stepping's 10 ps: those 6.3 ps and about 2 ps more,
+# as run r12 kept against the 1.3 ps that flat timing read lower then. The
+# second stepping's ECO keeps the same aim.
+set eco_hold_uncertainty 18
 set hold_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING
