@@ -78,6 +78,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_level,$(level))))
 FLAT_VIEWS   ?= build/signoff
 FLAT_SUFFIX  ?=
 FLAT_EXTRA_SDC ?=
+FLAT_SDC     ?=
 FLAT_TIMER   ?= sta -no_splash -threads $(CHECK_THREADS) -exit
 FLAT_RUNS    := func-SS func-FF shift-SS shift-FF
 
@@ -86,7 +87,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(CHECK_DIR)/flat
 	@$(call check_run,$(CHECK_DIR)/flat/$*.log,\
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_VIEWS=$(FLAT_VIEWS) \
-	  FLAT_SUFFIX=$(FLAT_SUFFIX) FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" \
+	  FLAT_SUFFIX=$(FLAT_SUFFIX) FLAT_EXTRA_SDC="$(FLAT_EXTRA_SDC)" FLAT_SDC="$(FLAT_SDC)" \
 	  FLAT_REPORTS=$(CHECK_DIR)/flat/$* PLATFORM_DIR=$(PLATFORM_DIR) \
 	  timeout $(CHECK_SECONDS) $(FLAT_TIMER) scripts/flat_timing.tcl)
 	@grep -E '^(flat|FAIL)' $(CHECK_DIR)/flat/$*.log

@@ -124,9 +124,21 @@ foreach name $listed {
 # CONSTRAINTS
 # The slices' macros have one typical view, which their own constraints derate
 # by 10%; the top's constraints hold no macro of their own.
+# FLAT_SDC can name other constraints, such as a hand-off SDC, whose port
+# budgets count from the reference pins that it names rather than from the
+# mean of all the registers of the flat design.
 set ::clock_tree_built 1
-foreach sdc [list constraints/quad_xbar_$mode.sdc constraints/quad_xbar.sdc {*}$extra_sdc] {
-  read_sdc [file join $root $sdc]
+set sdc_files [lmap sdc [list constraints/quad_xbar_$mode.sdc constraints/quad_xbar.sdc {*}$extra_sdc] {
+  file join $root $sdc
+}]
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc_files [lmap sdc $::env(FLAT_SDC) {file normalize $sdc}]
+}
+foreach sdc $sdc_files {
+  if {![file exists $sdc]} {
+    fail "$sdc does not exist"
+  }
+  read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
 set queue_macros [get_lib_cells */fakeregfile_128x64]
