@@ -14,7 +14,7 @@ specification.
 The block is handed off as two steppings of the same layout. The second is
 reached by an ECO on the first and differs only in its timing figures
 (section Steppings). Unless a figure says otherwise, it comes from the hand-off
-views of the first stepping, made from the databases of run r12.
+views of the first stepping, made from the databases of run r13.
 
 Raster engines
 ==============
@@ -177,71 +177,71 @@ against the partitions' own insertion delay, so that the port registers of
 all three levels share one mean arrival. Every port budget counts from that
 mean. In the hand-off SDC each clock's budgets are given against one register
 clock pin near the mean (``-reference_pin``), and a timer at the chip takes
-that pin's propagated arrival as the edge for the port delays. The pins were
-resolved at the fast corner, where hold binds.
+that pin's propagated arrival as the edge for the port delays. The register
+nearest the mean differs from corner to corner, so each mode has one SDC for
+each corner, whose pins were resolved at that corner alone, as sign-off
+resolves them (section Hand-off views).
 
 The chip's clock must reach ``clk`` so that the block's mean arrival lines up
 with the registers outside it. The table gives the arrival from the ``clk``
 and ``pclk`` pins of ``quad_xbar``, each register counted at the midpoint of
-its early and late arrival.
+its early and late arrival, and the reference pin of each corner's SDC.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 14 22 20 22
+   :widths: 10 10 12 20 18 30
 
    * - Clock
      - Corner
      - Mean (ps)
      - Port registers from the mean (ps)
-     - Reference pin from the mean (ps)
      - Output stage of ``pt_out`` from the mean (ps)
+     - Reference pin, and its arrival from the mean (ps)
    * - ``clk``
      - SS
-     - 313.1
-     - -22.6 to +42.8
-     - -13.8
-     - +29.3 to +42.8
+     - 325.5
+     - -28.8 to +45.7
+     - +29.9 to +45.7
+     - ``u_raster_link3.data_q[57]``, -1.5
    * - ``clk``
      - TT
-     - 240.6
-     - -19.2 to +31.1
-     - -9.4
-     - +20.0 to +31.1
+     - 250.6
+     - -22.7 to +35.6
+     - +23.3 to +35.6
+     - ``u_raster_link3.data_q[123]``, +0.3
    * - ``clk``
      - FF
-     - 201.6
-     - -18.2 to +25.1
-     - -7.2
-     - +13.7 to +25.1
+     - 210.4
+     - -19.5 to +30.2
+     - +19.0 to +30.2
+     - ``u_apb_regs.slice_idle_q[1]``, -1.0
    * - ``pclk``
      - SS
-     - 57.6
-     - -1.0 to +2.0
-     - -0.2
+     - 57.7
+     - -0.7 to +0.7
      -
+     - ``u_apb_regs.scratch_q[8]``, 0.0
    * - ``pclk``
      - TT
-     - 43.7
-     - -0.7 to +2.3
-     - -0.1
+     - 44.2
+     - -1.0 to +1.2
      -
+     - ``u_apb_regs.scratch_q[8]``, 0.0
    * - ``pclk``
      - FF
-     - 36.6
-     - -0.9 to +2.4
-     - 0.0
+     - 37.3
+     - -1.2 to +1.8
      -
+     - ``u_apb_regs.scratch_q[1]``, 0.0
 
 The 576 registers of the second pass-through stage are clocked late on
-purpose (specification, section Hold at the top's inputs), +29.3 to +42.8 ps
-after the mean at SS. The reference pin of ``clk``
-(``u_raster_link2.end_q``) is 7.2 ps before the mean at FF and 13.8 ps
-before it at SS. The hand-off SDC names this pin. Port delays must be counted from
-it, not from the mean itself, or the inputs gain that much hold and lose as
-much setup.
+purpose (specification, section Hold at the top's inputs), +29.9 to +45.7 ps
+after the mean at SS. Each reference pin is within 1.5 ps of the mean. Port
+delays must be counted from the pin that the corner's SDC names, not from the
+mean itself, or the inputs gain that much hold and lose as much setup.
 
 Inside the partitions the registers lie close around the mean, and each
-reference pin is within 3.5 ps of it.
+reference pin is within 0.1 ps of it.
 
 .. list-table::
    :header-rows: 1
@@ -254,24 +254,24 @@ reference pin is within 3.5 ps of it.
      - Reference pin from the mean (ps)
    * - xbar
      - SS
-     - 231.5
-     - -8.7 to +7.2
-     - -0.6
+     - 231.3
+     - -8.7 to +7.1
+     - 0.0
    * - xbar
      - FF
-     - 151.9
-     - -6.2 to +4.6
+     - 152.6
+     - -6.4 to +4.2
      - 0.0
    * - order_slice
      - SS
-     - 230.2
-     - -19.2 to +5.6
-     - +3.5
+     - 230.0
+     - -19.0 to +6.3
+     - 0.0
    * - order_slice
      - FF
-     - 135.0
-     - -10.7 to +6.6
-     - -0.1
+     - 135.2
+     - -10.7 to +6.3
+     - 0.0
 
 Port timing
 ===========
@@ -292,61 +292,52 @@ for the ``func`` mode.
      - Hold slack, FF (ps)
    * - ``re<s>_valid``, ``_end``, ``_data`` in
      - 0.51
-     - +148.1
-     - +3.6
+     - +139.2
+     - +8.2
    * - ``re<s>_credit`` out
      - 0.51
-     - +156.0
-     - +51.3
+     - +190.3
+     - +54.7
    * - ``pt_in`` in
      - 0.42
-     - +307.5
-     - +11.1
+     - +290.6
+     - +10.8
    * - ``pt_out`` out
      - 0.42
-     - +233.9
-     - +80.1
+     - +222.6
+     - +85.6
    * - ``ds<k>_ready`` in
      - 0.33
-     - +163.3
-     - +24.0
+     - +148.5
+     - +28.1
    * - ``ds<k>_valid``, ``_data`` out
      - 0.33
-     - +235.9
-     - +42.1
+     - +290.4
+     - +53.7
    * - ``apb_*`` in
      - 5.0
-     - +4,088.4
-     - +15.6
+     - +4,108.3
+     - +16.5
    * - ``apb_*`` out
      - 5.0
-     - +4,445.9
-     - +59.0
+     - +4,507.3
+     - +60.1
    * - ``scan_in`` in, 0.35 ns for bits 21 to 0 and 5.0 ns for bit 22
      - 0.35, 5.0
-     - +177.5
-     - +4.1
+     - +174.7
+     - +7.2
    * - ``scan_out`` out, as ``scan_in``
      - 0.35, 5.0
-     - +58.7
-     - +52.3
+     - +167.1
+     - +58.9
 
 No end is below 0. In ``shift`` mode the scan ports have 5 ns and
-+4,506.5 ps of setup slack, with the same hold.
++4,574.1 ps of setup slack, with the same hold.
 
-These figures come from the router's timer on the hand-off files alone.
-Two differences from sign-off matter at the chip:
-
-- The SPEF comes from the router's extractor. Against sign-off's extraction of
-  r05 (not measured again since) its nets carry 9.0% (``order_slice``), 7.8% (``xbar``) and 2.1%
-  (``quad_xbar``) more capacitance and 1.1 to 1.6% less resistance in all.
-  In r05 one hold end read -2.7 ps here and -0.5 ps with sign-off's SPEF.
-- For an output check, sign-off's timer (OpenSTA) takes the reference pin's
-  late arrival, and the router's timer takes its early arrival and credits the
-  common clock path. At SS that was 37 ps at the top's outputs in r08, where
-  sign-off read +75.7 ps at ``ds<k>_data`` and the table gave +38.7 ps. In
-  r05, OpenSTA on the same hand-off files read what sign-off read there to
-  0.7 ps, and the worst hold at FF agreed between the two timers to 0.1 ps.
+These figures come from the hand-off's read-back: the timer that sign-off
+runs (OpenSTA in OpenROAD), on the hand-off files alone, one mode and corner
+a session. Its worst setup and hold agree with sign-off's at every level,
+mode, corner and stepping (section Steppings).
 
 The partition ports have the budgets derived in the specification (section
 Port budgets), and the top meets them with the partitions' own views.
@@ -361,32 +352,32 @@ Port budgets), and the top meets them with the partitions' own views.
      - Hold slack, FF (ps)
    * - xbar ``re<s>_*`` in, ``re<s>_credit`` out
      - 0.565
-     - +135.0
+     - +139.4
      - +13.0
    * - xbar ``link<s><k>_*`` out, ``link<s><k>_credit`` in
      - 0.565
-     - +49.2
-     - +17.7
+     - +75.9
+     - +17.1
    * - xbar ``slice<k>_oldest``, ``cfg_*``, ``rst_n`` in, ``stat_idle`` out
      - 0.565
-     - +97.5
-     - +15.9
+     - +124.9
+     - +16.0
    * - order_slice ``src<s>_*`` in and out
      - 0.565
      - +42.7
-     - +14.2
+     - +14.0
    * - order_slice ``stat_*`` out, ``rst_n`` in
      - 0.565
-     - +114.9
-     - +23.3
+     - +131.8
+     - +22.6
    * - order_slice ``out_*``
      - 0.39
-     - +127.0
-     - +16.4
+     - +133.5
+     - +15.9
    * - scan ports of both, ``func``
      - 0.565
-     - +112.5
-     - +8.7
+     - +131.3
+     - +8.1
 
 Power
 =====
@@ -394,7 +385,8 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS
 and 0.77 V at FF). The top grid on M6 and M7 feeds each partition's M5 grid
 from above. Sign-off ran the sustained workload on the final netlists of run
-r08 for the partitions and r12 for the top (first stepping; the second reads within 0.1 mW at each level). Its power and static drop on ``VDD`` are given below.
+r13 (first stepping; the second reads within 0.2 mW at each level). Its power
+and static drop on ``VDD`` are given below.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +402,10 @@ r08 for the partitions and r12 for the top (first stepping; the second reads wit
      - 2%
    * - xbar
      - 15.0
-     - 0.12%
+     - 0.13%
      - 2%
    * - quad_xbar grid
-     - 147.7 for all levels (estimate)
+     - 148.5 for all levels (estimate)
      - 0.73% (estimate)
      - 1%
 
@@ -430,11 +422,12 @@ Hand-off views
 ==============
 
 ``make handoff`` writes both steppings, and ``make handoff-s1`` and
-``make handoff-s2`` one each. They take each level's routed database and
-views from the layout flow, ``build/LEVEL/`` for the first stepping (after
-``make layout``) and ``build/s2/LEVEL/`` for the second (after the ECO), and
-rebuild none of them. A missing input stops the hand-off. Each product is
-made again only when the content of its inputs changes.
+``make handoff-s2`` one each. They take each level's routed database,
+extraction and views from the layout flow, ``build/LEVEL/`` for the first
+stepping (after ``make layout``) and ``build/s2/LEVEL/`` for the second (after
+the ECO), and rebuild none of them. A missing input stops the hand-off. Each
+product is made again only when the content of its inputs changes.
+``make handoff-compare`` then holds the read-back to the sign-off runs.
 
 Each stepping's files go to ``build/handoff/s1/`` or ``build/handoff/s2/``,
 one folder for each level, with ``MANIFEST.sha256`` listing every file and its
@@ -461,30 +454,43 @@ checksum (``sha256sum -c MANIFEST.sha256`` in that folder checks them).
      - copied from the layout flow
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-       0 C), one corner per file
+       0 C), one corner per file, each written in a session of its own from
+       the SPEF below
      - copied from the layout flow
    * - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - parasitics of the routed layout, each corner extracted in a session of
-       its own with the kit's per-cut via resistances
-     - extracted for the hand-off
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - stand-alone constraints of each mode, written from the mode's SDC on
-       the routed netlist with propagated clocks
+     - parasitics of the routed layout, extracted from its DEF as sign-off
+       extracts it, with the kit's rules and per-cut via resistances
+     - copied from the layout flow (the finish stage, or the ECO)
+   * - ``LEVEL_func_slow.sdc`` and so on, one for each mode (``func``,
+       ``shift``) and corner (``slow``, ``typical``, ``fast``)
+     - stand-alone constraints of the mode, written from the mode's SDC on
+       the routed netlist with propagated clocks, with the reference pins
+       resolved at that corner
      - written for the hand-off
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-carry the same parasitics. The committed SDC finds each mean arrival through a
-Tcl procedure of the sign-off installation. The hand-off SDC holds the
-resolved reference pins instead and needs nothing else. Before the manifest is
-written, each mode is read back from the hand-off files alone, linked from
-Liberty as a timer at the chip would read it. Its SDC must read without a
-warning, every loaded net must have parasitics at every corner, and its slack
-at FF must match the session that wrote the SDC to 0.05 ps. Taps and fill have
-no timing view and are the only cells allowed without one.
+are the same extraction, the one that sign-off reads and that the level's
+timing models were written from. The committed SDC finds each mean arrival
+through a Tcl procedure of the sign-off installation. The hand-off SDC holds
+the resolved reference pins instead and needs nothing else; it is written in
+the timer that sign-off runs, one mode and corner a session.
 
-``HANDOFF_THREADS`` sets the threads of each session (4 by default), and
-``make -j`` runs sessions side by side. In run r12, ``make handoff`` wrote
-both steppings (513 MB and 515 MB) in 235 s.
+Before the manifest is written, each mode and corner is read back from the
+hand-off files alone in that timer: the kit's LEF and Liberty, the level's
+netlist, parasitics and SDC, and the partitions' abstracts and timing views
+from the same hand-off, timed with on-chip variation and with recovery,
+removal and clock gating checks, as sign-off times them. Its SDC must read
+without a warning, every loaded net must have parasitics, every cell but taps
+and fill must have a timing view, and its worst setup and hold must match the
+session that wrote the SDC to 0.05 ps. ``make handoff-compare`` then requires
+the worst setup and hold of every level, stepping, mode and corner to agree
+with the sign-off run's to 0.5 ps and none to be below zero
+(``build/handoff/work/compare.txt``); ``make handoff-compare-cases`` shows it
+failing on a read-back 0.6 ps off sign-off and on one below zero.
+
+``HANDOFF_THREADS`` sets the threads of each session (2 by default), and
+``make -j`` runs sessions side by side. In a trial build of the release
+commit, ``make -j6 handoff`` wrote both steppings in 12 minutes.
 
 Steppings
 =========
@@ -499,8 +505,8 @@ the first stepping followed by ``eco/stepping2.sdc``.
    :widths: 40 30 30
 
    * - Figure
-     - First stepping (r12)
-     - Second stepping (r12)
+     - First stepping (r13)
+     - Second stepping (r13)
    * - hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -509,38 +515,139 @@ the first stepping followed by ``eco/stepping2.sdc``.
      - 80 ps
    * - instances added or resized (order_slice, xbar, quad_xbar)
      - none
-     - 286, 11, 99 (limits 575, 820, 356), none moved
-   * - setup slack at SS, sign-off (order_slice, xbar, quad_xbar)
-     - +42.7, +46.2, +84.6 ps
-     - +7.8, +46.2, +85.1 ps
-   * - hold slack at FF, sign-off (order_slice, xbar, quad_xbar)
-     - +10.1, +8.1, +7.0 ps
-     - +5.2, +2.7, +2.0 ps
-   * - setup slack at SS from the hand-off
-     - +42.7, +39.8, +58.7 ps
-     - +2.5, +39.8, +59.2 ps
-   * - hold slack at FF from the hand-off
-     - +10.2, +8.7, +3.7 ps
-     - +5.4, +4.0, -1.0 ps
-   * - mean arrival of ``clk`` at the top, SS and FF
-     - 313.1, 201.6 ps
+     - 286, 11, 0 (limits 575, 820, 358), none moved
+   * - ``clk`` reference pins of the top's SDC
+     - one for each corner (section Clock arrival)
      - the same (the tree is frozen)
-   * - ``clk`` reference pin of the top
-     - ``u_raster_link2.end_q``
-     - the same
    * - sign-off verdict
-     - SIGNOFF PASS at every level, with ``--release``
-     - SIGNOFF PASS at every level, with ``--release``
+     - SIGNOFF PASS at every level (run with ``--record``)
+     - SIGNOFF PASS at every level (run with ``--record``)
 
-The hand-off figures are timed by the place-and-route tool on the hand-off
-files. At the top's outputs that timer takes the reference register's early
-arrival for setup where sign-off takes the late one, and its extraction reads
-hold about 1 ps lower than sign-off's, so sign-off's figures rule: the top's
-second stepping reads -1.0 ps of hold at ``re<s>_data`` there, +2.0 ps in
-sign-off and +0.7 ps in the project's flat timing across the levels. The
-partitions' figures are r08's, whose databases r12 rebuilt byte for byte.
-The R5 run of r12 projected the ECO from the first stepping's routed layout
-at 236, 9 and 70 changes (limits 575, 820, 356), with no hold end at 10 ps.
+Each stepping's timing is given three ways: sign-off, the read-back of the
+hand-off files in sign-off's timer (section Hand-off views), and flat timing
+across the levels, where the partitions' netlists and parasitics from their
+own sign-off runs stand in for their views. Setup is at SS and hold at FF,
+in ``func`` mode; ``shift`` mode reads the same hold and more setup.
+
+First stepping (r13), 5 ps of hold uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - Check
+     - Sign-off (ps)
+     - Read-back (ps)
+     - Flat timing (ps)
+   * - order_slice
+     - setup, SS
+     - +42.7
+     - +42.7
+     - see all levels
+   * - order_slice
+     - hold, FF
+     - +10.1
+     - +10.1
+     - see all levels
+   * - xbar
+     - setup, SS
+     - +46.2
+     - +46.2
+     - see all levels
+   * - xbar
+     - hold, FF
+     - +8.1
+     - +8.1
+     - see all levels
+   * - quad_xbar
+     - setup, SS
+     - +139.2
+     - +139.2
+     - see all levels
+   * - quad_xbar
+     - hold, FF
+     - +7.2
+     - +7.2
+     - see all levels
+   * - all levels, flat
+     - setup, SS
+     -
+     -
+     - +46.2
+   * - all levels, flat
+     - hold, FF
+     -
+     -
+     - +0.6
+
+Second stepping (r13), 10 ps of hold uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Level
+     - Check
+     - Sign-off (ps)
+     - Read-back (ps)
+     - Flat timing (ps)
+   * - order_slice
+     - setup, SS
+     - +7.8
+     - +7.8
+     - see all levels
+   * - order_slice
+     - hold, FF
+     - +5.2
+     - +5.2
+     - see all levels
+   * - xbar
+     - setup, SS
+     - +46.2
+     - +46.2
+     - see all levels
+   * - xbar
+     - hold, FF
+     - +2.7
+     - +2.7
+     - see all levels
+   * - quad_xbar
+     - setup, SS
+     - +139.2
+     - +139.2
+     - see all levels
+   * - quad_xbar
+     - hold, FF
+     - +2.2
+     - +2.2
+     - see all levels
+   * - all levels, flat
+     - setup, SS
+     -
+     -
+     - +46.2
+   * - all levels, flat
+     - hold, FF
+     -
+     -
+     - -4.1 (+2.2 from the hand-off SDC)
+
+The read-back agrees with sign-off at every level, mode, corner and stepping
+(72 figures) to 0.000 ps, none below zero (``build/handoff/work/compare.txt`` of r13). Flat timing counts the port budgets from the mean
+clock arrival of all the registers of the flat design, the partitions'
+included, and at FF the register nearest that mean arrives 6.3 ps before the
+top's own reference register, which the hand-off SDC names. Read with the
+second stepping's hand-off SDC (``make flat-timing-func-FF FLAT_SUFFIX=_s2
+FLAT_SDC=build/handoff/s2/quad_xbar/quad_xbar_func_fast.sdc``), flat timing
+gives +2.2 ps at the same end (``scan_in[18]`` into the crossbar), as
+sign-off does with the partitions' views, so the views are faithful there.
+The -4.1 ps is a listed miss of the second stepping's own checks in r13; the
+top's post-route repair now aims hold at 18 ps, 8 ps above the second
+stepping's figure, and a trial build gave +1.7 ps of flat hold with it. The
+partitions' figures are r08's, whose databases r13 rebuilt byte for byte.
+The R5 run of r13 projected the ECO from the first stepping's routed layout
+at 236, 9 and 0 changes (limits 575, 820, 358), with no hold end at 10 ps.
 The Liberty views of each stepping are written from its own layout, and its
 SDC carries its own figures.
 

@@ -1009,6 +1009,16 @@ where it stands, that cell is grown first (HB1xp67 to HB2xp67 adds
 0.015 um2, a new HB1xp67 0.058 um2), and a new cell is added only where that
 is not enough.
 
+The aim lies above the 10 ps by what flat timing across the levels reads
+below sign-off at the top's inputs. Flat timing counts the port budgets from
+the register nearest the mean of all the registers, the partitions'
+included; sign-off and the hand-off count from the top's registers alone.
+The two registers arrived 1.3 ps apart at FF in run r11, and the aim became
+12 ps; in run r13, with the top laid out against views from sign-off's
+extraction, they arrived 6.3 ps apart and the second stepping's flat hold
+read -4.1 ps, so the aim is now 18 ps. A trial build took that flat hold to
++1.7 ps with the top's hold cells at 6.10% of its cell area.
+
 Flow and sign-off timing
 ------------------------
 
@@ -1328,7 +1338,10 @@ reach:
 
 - the macro clock offset covers 10 ps of hold uncertainty
 - the pass-through repeaters in the channels between slices, about 65 um of M7
-  apart, are sized for 80 ps
+  apart, are sized for 80 ps: ``BUFx6f`` repeaters and ``INVx6`` between the
+  stages, since ``BUFx4`` and ``INVx4`` read up to 98 ps on that wire and the
+  ECO, which may only size them in place, left two nets at 94 and 83 ps in a
+  trial build before run r13
 - the base flow repairs slew toward 80 ps and hold with 5 ps of extra margin
   where that costs little
 

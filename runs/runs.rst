@@ -318,6 +318,17 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - as r08 (partitions); top 11,884, 11,903
      - top 1,568.0, 1,569.2
+   * - r13
+     - fdf8baa
+     - all six configurations
+     - recorded sign-off (six PASS); own checks of the second stepping FAIL (flat hold -4.1 ps)
+     - as r08 (partitions); top +139.2, +139.2
+     - 0
+     - as r08 (partitions); top +7.2, +2.2 (10 ps)
+     - none
+     - 0
+     - as r08 (partitions); top 11,944, 11,944
+     - top 1,657.0, 1,657.0
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -333,3 +344,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r10_top.rst: the top rebuilt with rows beside its depth pins, both steppings signed off with ``--record``
 - r11_release.rst: a release run with all six configurations signed off and the second stepping's flat hold at -1.3 ps
 - r12_release.rst: the release run of v1.0
+- r13_record.rst: views and hand-off on sign-off's extraction, the top rebuilt against them, all six configurations recorded

@@ -10,55 +10,53 @@ registers and the reset synchronizers. The specification is doc/plan.rst, the
 ports and registers are in doc/interface.rst, and doc/integration.rst has the
 notes for chip integration.
 
-![quad_xbar routed (run r12): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels, the depth-port buffers along the east edge](runs/pictures/r12_quad_xbar_routed.png)
+![quad_xbar routed (run r13): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels, the depth-port buffers along the east edge](runs/pictures/r13_quad_xbar_routed.png)
 
 ## Targets and results
 
-The figures come from the release run r12 (commit bf8f70f): one
-`RELEASE=1 make signoff` in a clean checkout with an empty build folder,
-which rebuilt every level of the first stepping to GDS and views, made the
-second stepping from those routed databases by ECO, ran the sign-off command
-with `--release` on all six configurations, and ran the project's own checks
-on both steppings, the ECO count, the R5 run and the hand-off views. The
-partitions' databases of both steppings equal r08's byte for byte, so their
-figures are r08's as well. runs/r12_release.rst has the record, and
-runs/runs.rst the table of runs.
+The figures come from run r13 (commit fdf8baa): one `RECORD=1 make signoff`
+in a clean checkout with an empty build folder, which rebuilt every level of
+the first stepping to GDS and views, made the second stepping from those
+routed databases by ECO, signed off all six configurations (SIGNOFF PASS)
+and wrote their figures to runs/signoff.csv, and ran the project's own
+checks on both steppings, the ECO count, the R5 run and the hand-off with its
+read-back. The sign-off command refuses `--record` together with `--release`,
+so the release run is a run of its own on that record and has not been made
+yet (see Status). The partitions' databases of both steppings equal r08's
+and r12's byte for byte, so their figures are r08's as well; the top was laid
+out anew against views written from sign-off's extraction.
+runs/r13_record.rst has the record, and runs/runs.rst the table of runs.
 
-Both steppings of every level are signed off: SIGNOFF PASS with `--release`
-for `order_slice`, `xbar`, `quad_xbar`, `order_slice_s2`, `xbar_s2` and
-`quad_xbar_s2` in r12, and the own checks passed on both steppings
-(scan shift, four-state reset, shares and channels, flat timing, the floorplan on the routed layout). Release 1.0 is tagged v1.0 on commit bf8f70f, the commit that r12
-built.
-
-| Target | Specification | First stepping (r12) | Second stepping (r12) |
+| Target | Specification | First stepping (r13) | Second stepping (r13) |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +84.6 ps (top, timed with the partitions' views) | +7.8 ps, +46.2 ps, +85.1 ps |
-| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +7.0 ps | +5.2 ps, +2.7 ps, +2.0 ps |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +46.2 ps (func SS), hold +5.5 ps (FF), both modes, pass | setup +46.2 ps (func SS), hold +0.7 ps (FF) at 10 ps, both modes, pass |
-| Data max transition | 120 ps (first), 80 ps (second) | met at every level (worst 119.7, 101.1 and 97.8 ps) | met at every level (79.9, 79.6 and 79.0 ps) |
-| ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 99 of 356 (added and resized, counted from the databases); no cell moved |
+| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +139.2 ps (top, timed with the partitions' views) | +7.8 ps, +46.2 ps, +139.2 ps |
+| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +7.2 ps | +5.2 ps, +2.7 ps, +2.2 ps |
+| Hand-off read back in sign-off's timer | worst setup and hold of every level, mode and corner within 0.5 ps of sign-off, none below zero | all 72 figures equal to sign-off's (0.000 ps), none below zero | the same |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +46.2 ps (func SS), hold +0.6 ps (FF), both modes, pass | setup +46.2 ps (func SS); hold -4.1 ps at FF at 10 ps, both modes: a listed miss (see Status) |
+| Data max transition | 120 ps (first), 80 ps (second) | met at every level (worst 119.7, 101.1 and 79.2 ps) | met at every level (79.9, 79.6 and 79.2 ps) |
+| ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 0 of 358 (added and resized, counted from the databases); no cell moved |
 | Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 | same RTL |
 | Port-to-queue write | at most 7 cycles | 6 cycles (RTL, held by assertions) | same RTL |
 | Credit return | at most 4 cycles | 3 edges (RTL) | same RTL |
 | Select and pop | one cycle | one cycle; met | same RTL |
-| Cells placed, all levels | about 108,000 | 115,912 after routing (4 x 19,169 + 27,352 + 11,884, taps and fill excluded) | 116,732 (4 x 19,367 + 27,361 + 11,903) |
+| Cells placed, all levels | about 108,000 | 115,972 after routing (4 x 19,169 + 27,352 + 11,944, taps and fill excluded) | 116,773 (4 x 19,367 + 27,361 + 11,944) |
 | Outline | locked die area per level | 9,783.24, 9,627.93, 59,256.85 um2 (goals pass); top 217.728 x 272.160 um (1.25:1) | frozen (frozen check) |
 | Utilization (standard cells with taps, plus macros, over the core) | slice 52%, crossbar 50% | 53.3%, 50.3% after routing | 53.6%, 50.3% |
 | Top channels | at most 12 um | widest 10.80 um | frozen |
-| SLVT share | at most 35% of cells | 4.5%, 4.8%, 2.2% | 4.6%, 4.8%, 2.4% |
-| Hold cells | under 8% of cell area | 4.22%, 3.02%, 6.30% | 4.19%, 3.02%, 6.38% (counted from the databases) |
-| Port skew at the top | 5% of the period (47.2 ps) from the mean | 39.7 ps (SS) | frozen tree |
-| Static IR drop, at about 3.0 mW a macro | 2% in a partition, 1% on the top grid | 0.24%, 0.12%, top 0.73% (VDD) | 0.24%, 0.13%, top 0.73% |
+| SLVT share | at most 35% of cells | 4.5%, 4.8%, 2.2% | 4.6%, 4.8%, 2.2% |
+| Hold cells | under 8% of cell area | 4.22%, 3.02%, 5.29% | 4.19%, 3.02%, 5.29% (counted from the databases) |
+| Port skew at the top | 5% of the period (47.2 ps) from the mean | 45.7 ps (SS) | frozen tree |
+| Static IR drop, at about 3.0 mW a macro | 2% in a partition, 1% on the top grid | 0.24%, 0.13%, top 0.73% (VDD) | 0.24%, 0.13%, top 0.73% |
 | Layers | partitions M1-M5, top M1-M7 | routed so; sign-off routing passes at every level | the same |
 | DRC, LVS | clean | sign-off drc and lvs pass at every level | the same |
 | Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | the same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29, 26, 29 of 30; 19, 20, 18 of 20 | the same RTL and bench |
-| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 70 of 356 projected changes (no hold end at 10 ps); hold cells 4.22%, 3.02%, 6.30% after | 286, 11 and 99 made |
+| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 0 of 358 projected changes (no hold end at 10 ps); hold cells 4.22%, 3.02%, 5.29% after | 286, 11 and 0 made |
 
 The drop analysis charges each macro its Liberty power plus 1.5 mW, about
 3.0 mW a macro on the workload, twice the specification's 1.5 mW, so it is
 the stricter of the two. Power on the workload at TT: 30.2 mW a slice,
-15.0 mW the crossbar, 147.7 mW all levels (r12, first stepping).
+15.0 mW the crossbar, 148.5 mW all levels (r13, first stepping).
 
 ## Status
 
@@ -80,39 +78,61 @@ Closed:
   (`make layout`, about 13 minutes), with hold at the top repaired at the
   fast corner alone and a post-route stage that times each corner as
   sign-off does (doc/plan.rst, section Flow and sign-off timing).
-- The first stepping, signed off at every level in r12, with the own checks
-  (scan shift, four-state reset, shares and channels, flat timing, floorplan
-  on the routed layout) and the R5 run.
+- The first stepping, signed off at every level in r13 (recorded), with the
+  own checks (scan shift, four-state reset, shares and channels, flat
+  timing, floorplan on the routed layout) and the R5 run.
 - The second stepping of every level: made by `make eco` (eco/ and
   flow/post_route_eco.tcl) within the 3% and 8% bars, with no cell moved,
-  and signed off (signoff/LEVEL_s2.toml) in r12, with the own checks.
+  and signed off (signoff/LEVEL_s2.toml) in r13. The top's first stepping
+  meets the second's figures, so its ECO changes nothing.
+- One extraction for every timing figure: the finish stage and the ECO
+  extract the DEF as sign-off does, the partitions' timing views are written
+  from that SPEF, and the hand-off carries it with an SDC for each mode and
+  corner. The hand-off's read-back in sign-off's timer agrees with sign-off
+  at all 72 figures of r13 (doc/integration.rst, sections Hand-off views
+  and Steppings; tools/README.rst names the tool of each step).
+- Content stamps over every input of every stage, synthesis included, and
+  the kit's files; two builds of commit fdf8baa (the working build, brought
+  up to date by its stamps, and r13's clean one) are equal byte for byte at
+  every stage and level of both steppings (runs/r13_record.rst).
 - `make signoff` builds, signs off and checks both steppings; `make handoff`
-  builds the hand-off views of both, listed in doc/integration.rst.
-- Release 1.0: tag v1.0 on commit bf8f70f, built by the release run r12.
-  The tag first stood on 0677a44 (run r09), when the top's second stepping
-  was not signed off; it was moved once all six configurations and the own
-  checks of both steppings passed.
+  builds the hand-off views of both and reads them back, listed in
+  doc/integration.rst.
 
-The top's second stepping was closed by a floorplan change and a hold aim
-(runs/r10_top.rst): the slices' halo of 0.54 um and a slice column 2.16 um
-further west leave rows beside the depth pins for the top's port buffers,
-and the top's post-route repair aims hold at 12 ps, 2 ps above the second
-stepping's figure, so that its ECO needs few hold cells and flat timing
-keeps a margin. The release run r11 (commit a940293) signed off all six
-configurations but read -1.3 ps of hold in the second stepping's flat timing
-at the top's inputs, before that aim was raised from 10 to 12 ps
-(runs/r11_release.rst).
+Releases (also tagged):
 
-Open: nothing in signoff/pending. Left as they are:
+| Version | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | bf8f70f | r12 | both steppings of every level signed off with `--release`; hand-off views of both steppings |
+| 1.1 | not yet | | to carry views and hand-off on sign-off's extraction, the read-back held to sign-off, repeatable builds and the top rebuilt against the new views; its release run is still to come (below) |
 
-- The second stepping's hold at the top stands close to 0: +2.0 ps in
-  sign-off and +0.7 ps in the flat timing across the levels. The hand-off
-  timer, whose extraction reads hold about 1 ps lower, reads -1.0 ps at the
-  raster-link inputs (`re<s>_data`); sign-off's figure rules
-  (doc/integration.rst, section Steppings).
-- The top's global placement did not repeat once between two runs of the
-  same inputs at the same thread count (r08 against an earlier build). r09
-  repeated r08 byte for byte, and r11 repeated r10's top.
+Open:
+
+- The second stepping's flat timing across the levels: hold -4.1 ps in
+  r13, at the top's inputs and at `scan_in[18]` into the crossbar (own
+  check `own-checks-s2`, a listed miss). Sign-off reads +2.2 ps there, and
+  flat timing from the hand-off SDC +2.2 ps too, so the partitions' views
+  are faithful: flat timing counts the port budgets from the mean of all the
+  registers, the partitions' included, whose nearest register arrives
+  6.3 ps before the top's own reference register at FF (1.3 ps in r12).
+  After r13 the top's post-route repair aims hold at 18 ps instead of 12 ps
+  (flow/settings/quad_xbar.tcl); a trial build of that commit gave +1.7 ps of flat hold in
+  the second stepping (+6.4 ps in the first), +13.0 ps of hold in sign-off's
+  slack check of the top's first stepping, hold cells at 6.10% of the top's
+  cell area, and again no ECO change. Its record and release runs are
+  still to come.
+- The release run (`RELEASE=1 make signoff`, six SIGNOFF PASS with
+  `--release`) of release 1.1. The sign-off command refuses `--record` with
+  `--release` ("CI and releases compare figures with the record; write it in
+  a run of your own"), so it follows a record run, as r09 followed r08.
+- Nothing in signoff/pending.
+
+Left as they are:
+
+- The top's port skew is 45.7 ps at SS against its 47.2 ps bar, and its
+  second stepping's worst data transition 79.2 ps against 80 ps.
+- The routing stage's own repair rounds estimate on the place-and-route
+  tool's extraction of its database; no figure is reported from them.
 
 ## Building and testing
 
@@ -125,7 +145,7 @@ pictures, Verilator, KLayout) come from the machine.
 |---|---|
 | `make test` | the checks of every landing: testbench, design rules and mutants of every level; synthesis; the slice through placement; equivalence of its netlist; the floorplan check; early sign-off of every level |
 | `make synth` | synthesis of every level into build/LEVEL/synth/ |
-| `make layout` | every level from synthesis to GDS and partition views (partitions first) |
+| `make layout` | every level from synthesis to GDS and partition views (partitions first); each stage runs again only when the content of what it reads changes |
 | `make place LEVEL=quad_xbar` | every level through detailed placement |
 | `make check_floorplan LEVEL=order_slice` | the floorplan and scan targets on a placed level |
 | `make equivalence-placed LEVEL=order_slice` | equivalence of the placed, stitched netlist with the RTL |
@@ -133,7 +153,8 @@ pictures, Verilator, KLayout) come from the machine.
 | `make bench_power_up` | the power-up run from random register start states, in the simulator and in Verilator |
 | `make model` | the protocol models (outside CI) |
 | `make own-checks` | the project's own checks of the final databases: scan shift, four-state reset, shares, flat timing and the floorplan on the routed layout |
-| `make handoff` | the hand-off views of both steppings into build/handoff/s1 and s2 (`make handoff-s1` for the first) |
+| `make handoff` | the hand-off views of both steppings into build/handoff/s1 and s2 (`make handoff-s1` for the first), each mode and corner read back from the hand-off files alone in sign-off's timer |
+| `make handoff-compare` | the read-back's worst setup and hold of every level, stepping, mode and corner against the sign-off runs' (0.5 ps, none below zero); `make handoff-compare-cases` shows it failing on bad inputs |
 | `make r5` | each level's routed base timed with the second stepping's figures, and the ECO that it needs projected against 3% of the instances and 8% of cell area in hold cells |
 | `make cell-breakdown` | each level's cells by group after synthesis and after routing, and the partitions' utilization, as tables in build/cell_breakdown.rst |
 | `make eco` | the second stepping by ECO on each level's routed base, into build/s2/ (partitions first; `make eco-LEVEL` for one) |
