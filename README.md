@@ -99,7 +99,7 @@ Closed:
   builds the hand-off views of both and reads them back, listed in
   doc/integration.rst.
 
-Releases (also tagged):
+Releases (each tagged vVERSION as well):
 
 | Version | Commit | Run | What changed |
 |---|---|---|---|
