@@ -489,8 +489,8 @@ with the sign-off run's to 0.5 ps and none to be below zero
 failing on a read-back 0.6 ps off sign-off and on one below zero.
 
 ``HANDOFF_THREADS`` sets the threads of each session (2 by default), and
-``make -j`` runs sessions side by side. In a trial build of the release
-commit, ``make -j6 handoff`` wrote both steppings in 12 minutes.
+``make -j`` runs sessions side by side. In run r13, ``make -j6 handoff``
+wrote both steppings in 1,009 s, beside four sign-off runs of another build.
 
 Steppings
 =========
