@@ -133,3 +133,19 @@ HANDOFF_CASES = $(CHECK_DIR)/cases/handoff_compare
 handoff-compare-cases:
 	@rm -rf $(HANDOFF_CASES)
 	@$(HANDOFF_PYTHON) tests/cases/handoff_compare.py $(HANDOFF_CASES)
+
+# TWO BUILDS
+# make compare-builds OTHER_BUILD=folder compares this build folder with
+# another build of the same commit byte for byte, level by level and stage by
+# stage, and names the first product that differs.
+OTHER_BUILD ?=
+
+.PHONY: compare-builds compare-builds-cases
+compare-builds:
+	@test -n "$(OTHER_BUILD)" || { echo "FAIL: name the other build folder in OTHER_BUILD"; exit 1; }
+	@$(HANDOFF_PYTHON) scripts/compare_builds.py $(BUILD_ROOT) $(OTHER_BUILD) --out $(CHECK_DIR)/compare_builds.txt
+
+# The comparison must fail on a stage's database that differs, on a missing
+# product and on a hand-off file that differs, and pass on a copy.
+compare-builds-cases:
+	@$(HANDOFF_PYTHON) tests/cases/compare_builds.py $(CHECK_DIR)/cases/compare_builds

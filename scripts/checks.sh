@@ -53,12 +53,13 @@ layout_checks() {
 }
 layout_checks
 run_check handoff_compare_cases make handoff-compare-cases
+run_check compare_builds_cases make compare-builds-cases
 wait
 
 # SUMMARY
 expected="function_order_slice function_xbar function_quad_xbar synthesis place_order_slice
   equivalence_order_slice floorplan_order_slice early_order_slice early_xbar early_quad_xbar
-  handoff_compare_cases"
+  handoff_compare_cases compare_builds_cases"
 passed=0
 failed=0
 for name in $expected; do

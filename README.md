@@ -143,7 +143,7 @@ pictures, Verilator, KLayout) come from the machine.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks of every landing: testbench, design rules and mutants of every level; synthesis; the slice through placement; equivalence of its netlist; the floorplan check; early sign-off of every level |
+| `make test` | the checks of every landing: testbench, design rules and mutants of every level; synthesis; the slice through placement; equivalence of its netlist; the floorplan check; early sign-off of every level; the bad-input cases of the hand-off comparison and the build comparison |
 | `make synth` | synthesis of every level into build/LEVEL/synth/ |
 | `make layout` | every level from synthesis to GDS and partition views (partitions first); each stage runs again only when the content of what it reads changes |
 | `make place LEVEL=quad_xbar` | every level through detailed placement |
@@ -155,6 +155,7 @@ pictures, Verilator, KLayout) come from the machine.
 | `make own-checks` | the project's own checks of the final databases: scan shift, four-state reset, shares, flat timing and the floorplan on the routed layout |
 | `make handoff` | the hand-off views of both steppings into build/handoff/s1 and s2 (`make handoff-s1` for the first), each mode and corner read back from the hand-off files alone in sign-off's timer |
 | `make handoff-compare` | the read-back's worst setup and hold of every level, stepping, mode and corner against the sign-off runs' (0.5 ps, none below zero); `make handoff-compare-cases` shows it failing on bad inputs |
+| `make compare-builds OTHER_BUILD=folder` | this build folder against another build of the same commit, byte for byte: every stage's database of each level, the finished layouts and views of both steppings and the hand-off, naming the first product that differs; `make compare-builds-cases` shows it failing on bad inputs |
 | `make r5` | each level's routed base timed with the second stepping's figures, and the ECO that it needs projected against 3% of the instances and 8% of cell area in hold cells |
 | `make cell-breakdown` | each level's cells by group after synthesis and after routing, and the partitions' utilization, as tables in build/cell_breakdown.rst |
 | `make eco` | the second stepping by ECO on each level's routed base, into build/s2/ (partitions first; `make eco-LEVEL` for one) |
