@@ -26,33 +26,33 @@ order_slice_s2,synth_cells,12058
 order_slice_s2,timed_endpoints,18340
 order_slice_s2,wire_length_um,181182
 quad_xbar,bench_slice_quads_per_cycle,1
-quad_xbar,cell_area_um2,1564.38
+quad_xbar,cell_area_um2,1671.31
 quad_xbar,core_area_um2,57159.2
 quad_xbar,die_area_um2,59256.9
 quad_xbar,excepted_endpoints,584
 quad_xbar,exceptions,10
-quad_xbar,hold_slack_ns,0.005029
+quad_xbar,hold_slack_ns,0.013003
 quad_xbar,max_delays_ns,10.943
 quad_xbar,period_ns,0.943
-quad_xbar,power_mw,147.732
-quad_xbar,setup_slack_ns,0.08456
+quad_xbar,power_mw,148.529
+quad_xbar,setup_slack_ns,0.139208
 quad_xbar,synth_cells,4097
 quad_xbar,timed_endpoints,15237
-quad_xbar,wire_length_um,224010
+quad_xbar,wire_length_um,225626
 quad_xbar_s2,bench_slice_quads_per_cycle,1
-quad_xbar_s2,cell_area_um2,1564.57
+quad_xbar_s2,cell_area_um2,1671.31
 quad_xbar_s2,core_area_um2,57159.2
 quad_xbar_s2,die_area_um2,59256.9
 quad_xbar_s2,excepted_endpoints,584
 quad_xbar_s2,exceptions,10
-quad_xbar_s2,hold_slack_ns,5e-06
+quad_xbar_s2,hold_slack_ns,0.008003
 quad_xbar_s2,max_delays_ns,10.943
 quad_xbar_s2,period_ns,0.943
-quad_xbar_s2,power_mw,147.804
-quad_xbar_s2,setup_slack_ns,0.0851
+quad_xbar_s2,power_mw,148.675
+quad_xbar_s2,setup_slack_ns,0.139208
 quad_xbar_s2,synth_cells,4097
 quad_xbar_s2,timed_endpoints,15237
-quad_xbar_s2,wire_length_um,224081
+quad_xbar_s2,wire_length_um,225626
 xbar,bench_slice_quads_per_cycle,1
 xbar,cell_area_um2,4612.46
 xbar,core_area_um2,9314.52
