@@ -329,6 +329,17 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - as r08 (partitions); top 11,944, 11,944
      - top 1,657.0, 1,657.0
+   * - r14
+     - f5f12e2
+     - all six configurations
+     - recorded sign-off (six PASS), own checks of both steppings PASS
+     - as r08 (partitions); top +139.2, +139.2
+     - 0
+     - as r08 (partitions); top +13.0, +8.0 (10 ps)
+     - none
+     - 0
+     - as r08 (partitions); top 12,156, 12,156
+     - top 1,671.3, 1,671.3
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -345,3 +356,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r11_release.rst: a release run with all six configurations signed off and the second stepping's flat hold at -1.3 ps
 - r12_release.rst: the release run of v1.0
 - r13_record.rst: views and hand-off on sign-off's extraction, the top rebuilt against them, all six configurations recorded
+- r14_record.rst: the top's hold aimed at 18 ps, all six configurations recorded, own checks of both steppings passing
