@@ -91,7 +91,8 @@ def main():
             lines.append(f"FAIL {label}: no files")
             failed += 1
         elif missing:
-            lines.append(f"FAIL {label}: missing {', '.join(missing)}")
+            shown = ", ".join(missing[:3]) + (f" and {len(missing) - 3} more" if len(missing) > 3 else "")
+            lines.append(f"FAIL {label}: missing {len(missing)} files: {shown}")
             failed += 1
         elif first:
             lines.append(f"FAIL {label}: {equal} of {len(names)} equal, first difference {first}")

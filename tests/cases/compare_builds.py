@@ -64,7 +64,7 @@ def main():
     cases = [
         ("equal", equal, 0, "0 failed"),
         ("stage", stage, 1, "FAIL xbar s1: 20 of 22 equal, first difference xbar/4_global_place.odb"),
-        ("missing", missing, 1, "FAIL quad_xbar s2: missing"),
+        ("missing", missing, 1, "FAIL quad_xbar s2: missing 1 files: "),
         ("handoff", handoff, 1, "FAIL hand-off: 5 of 6 equal, first difference "
                                 "handoff/s2/order_slice/order_slice_fast.spef"),
     ]
