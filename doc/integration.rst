@@ -14,7 +14,7 @@ specification.
 The block is handed off as two steppings of the same layout. The second is
 reached by an ECO on the first and differs only in its timing figures
 (section Steppings). Unless a figure says otherwise, it comes from the hand-off
-views of the first stepping, made from the databases of run r13.
+views of the first stepping, made from the databases of run r15.
 
 Raster engines
 ==============
@@ -200,20 +200,20 @@ its early and late arrival, and the reference pin of each corner's SDC.
    * - ``clk``
      - SS
      - 325.5
-     - -28.8 to +45.7
+     - -28.9 to +45.7
      - +29.9 to +45.7
      - ``u_raster_link3.data_q[57]``, -1.5
    * - ``clk``
      - TT
      - 250.6
-     - -22.7 to +35.6
-     - +23.3 to +35.6
-     - ``u_raster_link3.data_q[123]``, +0.3
+     - -22.7 to +35.5
+     - +23.3 to +35.5
+     - ``u_raster_link3.data_q[123]``, +0.2
    * - ``clk``
      - FF
      - 210.4
-     - -19.5 to +30.2
-     - +19.0 to +30.2
+     - -19.5 to +30.1
+     - +19.0 to +30.1
      - ``u_apb_regs.slice_idle_q[1]``, -1.0
    * - ``pclk``
      - SS
@@ -293,19 +293,19 @@ for the ``func`` mode.
    * - ``re<s>_valid``, ``_end``, ``_data`` in
      - 0.51
      - +139.2
-     - +8.2
+     - +13.1
    * - ``re<s>_credit`` out
      - 0.51
-     - +190.3
+     - +190.2
      - +54.7
    * - ``pt_in`` in
      - 0.42
-     - +290.6
-     - +10.8
+     - +284.6
+     - +13.0
    * - ``pt_out`` out
      - 0.42
      - +222.6
-     - +85.6
+     - +83.3
    * - ``ds<k>_ready`` in
      - 0.33
      - +148.5
@@ -324,8 +324,8 @@ for the ``func`` mode.
      - +60.1
    * - ``scan_in`` in, 0.35 ns for bits 21 to 0 and 5.0 ns for bit 22
      - 0.35, 5.0
-     - +174.7
-     - +7.2
+     - +174.6
+     - +13.5
    * - ``scan_out`` out, as ``scan_in``
      - 0.35, 5.0
      - +167.1
@@ -385,7 +385,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS
 and 0.77 V at FF). The top grid on M6 and M7 feeds each partition's M5 grid
 from above. Sign-off ran the sustained workload on the final netlists of run
-r13 (first stepping; the second reads within 0.2 mW at each level). Its power
+r15 (first stepping; the second reads within 0.2 mW at each level). Its power
 and static drop on ``VDD`` are given below.
 
 .. list-table::
@@ -489,8 +489,8 @@ with the sign-off run's to 0.5 ps and none to be below zero
 failing on a read-back 0.6 ps off sign-off and on one below zero.
 
 ``HANDOFF_THREADS`` sets the threads of each session (2 by default), and
-``make -j`` runs sessions side by side. In run r13, ``make -j6 handoff``
-wrote both steppings in 1,009 s, beside four sign-off runs of another build.
+``make -j`` runs sessions side by side. In run r15, ``make -j6 handoff``
+wrote and read back both steppings in 688 s.
 
 Steppings
 =========
@@ -505,8 +505,8 @@ the first stepping followed by ``eco/stepping2.sdc``.
    :widths: 40 30 30
 
    * - Figure
-     - First stepping (r13)
-     - Second stepping (r13)
+     - First stepping (r15)
+     - Second stepping (r15)
    * - hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -515,13 +515,13 @@ the first stepping followed by ``eco/stepping2.sdc``.
      - 80 ps
    * - instances added or resized (order_slice, xbar, quad_xbar)
      - none
-     - 286, 11, 0 (limits 575, 820, 358), none moved
+     - 286, 11, 0 (limits 575, 820, 364), none moved
    * - ``clk`` reference pins of the top's SDC
      - one for each corner (section Clock arrival)
      - the same (the tree is frozen)
    * - sign-off verdict
-     - SIGNOFF PASS at every level (run with ``--record``)
-     - SIGNOFF PASS at every level (run with ``--record``)
+     - SIGNOFF PASS at every level (run with ``--release``)
+     - SIGNOFF PASS at every level (run with ``--release``)
 
 Each stepping's timing is given three ways: sign-off, the read-back of the
 hand-off files in sign-off's timer (section Hand-off views), and flat timing
@@ -529,7 +529,7 @@ across the levels, where the partitions' netlists and parasitics from their
 own sign-off runs stand in for their views. Setup is at SS and hold at FF,
 in ``func`` mode; ``shift`` mode reads the same hold and more setup.
 
-First stepping (r13), 5 ps of hold uncertainty:
+First stepping (r15), 5 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +581,7 @@ First stepping (r13), 5 ps of hold uncertainty:
      -
      - +0.6
 
-Second stepping (r13), 10 ps of hold uncertainty:
+Second stepping (r15), 10 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -619,8 +619,8 @@ Second stepping (r13), 10 ps of hold uncertainty:
      - see all levels
    * - quad_xbar
      - hold, FF
-     - +2.2
-     - +2.2
+     - +8.0
+     - +8.0
      - see all levels
    * - all levels, flat
      - setup, SS
@@ -631,23 +631,26 @@ Second stepping (r13), 10 ps of hold uncertainty:
      - hold, FF
      -
      -
-     - -4.1 (+2.2 from the hand-off SDC)
+     - +1.7 (+4.8 from the hand-off SDC)
 
 The read-back agrees with sign-off at every level, mode, corner and stepping
-(72 figures) to 0.000 ps, none below zero (``build/handoff/work/compare.txt`` of r13). Flat timing counts the port budgets from the mean
-clock arrival of all the registers of the flat design, the partitions'
-included, and at FF the register nearest that mean arrives 6.3 ps before the
-top's own reference register, which the hand-off SDC names. Read with the
-second stepping's hand-off SDC (``make flat-timing-func-FF FLAT_SUFFIX=_s2
-FLAT_SDC=build/handoff/s2/quad_xbar/quad_xbar_func_fast.sdc``), flat timing
-gives +2.2 ps at the same end (``scan_in[18]`` into the crossbar), as
-sign-off does with the partitions' views, so the views are faithful there.
-The -4.1 ps is a listed miss of the second stepping's own checks in r13; the
-top's post-route repair now aims hold at 18 ps, 8 ps above the second
-stepping's figure, and a trial build gave +1.7 ps of flat hold with it. The
-partitions' figures are r08's, whose databases r13 rebuilt byte for byte.
-The R5 run of r13 projected the ECO from the first stepping's routed layout
-at 236, 9 and 0 changes (limits 575, 820, 358), with no hold end at 10 ps.
+(72 figures) to 0.000 ps, none below zero (``build/handoff/work/compare.txt``
+of r15). Flat timing counts the port budgets from the mean clock arrival of
+all the registers of the flat design, the partitions' included, and at FF the
+register nearest that mean arrives 6.3 ps before the top's own reference
+register, which the hand-off SDC names. Every input of the top therefore
+reads about 6.3 ps less hold flat than in sign-off. The top's post-route
+repair aims hold at 18 ps, 8 ps above the second stepping's 10 ps, to cover
+that; run r13, with 12 ps, read -4.1 ps flat in the second stepping. Read
+with the second stepping's hand-off SDC (``make flat-timing-func-FF
+FLAT_SUFFIX=_s2 FLAT_SDC=build/handoff/s2/quad_xbar/quad_xbar_func_fast.sdc``),
+flat timing takes the top's own reference register as sign-off does, and
+its worst hold end lies inside the crossbar, at +9.8 ps in the first
+stepping and +4.8 ps in the second (``g_source[1].u_ingress``, timed on r14's
+build, which r15 repeats byte for byte). The partitions' figures are r08's,
+whose databases r15 rebuilt byte for byte.
+The R5 run of r15 projected the ECO from the first stepping's routed layout
+at 236, 9 and 0 changes (limits 575, 820, 364), with no hold end at 10 ps.
 The Liberty views of each stepping are written from its own layout, and its
 SDC carries its own figures.
 

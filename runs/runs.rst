@@ -340,6 +340,17 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - as r08 (partitions); top 12,156, 12,156
      - top 1,671.3, 1,671.3
+   * - r15
+     - eeecfad
+     - all six configurations
+     - release sign-off (six PASS), own checks of both steppings PASS; equal to r14 byte for byte
+     - as r14
+     - 0
+     - as r14
+     - none
+     - 0
+     - as r14
+     - as r14
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -357,3 +368,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r12_release.rst: the release run of v1.0
 - r13_record.rst: views and hand-off on sign-off's extraction, the top rebuilt against them, all six configurations recorded
 - r14_record.rst: the top's hold aimed at 18 ps, all six configurations recorded, own checks of both steppings passing
+- r15_release.rst: the release run of v1.1, and two builds of its commit equal byte for byte

@@ -10,53 +10,55 @@ registers and the reset synchronizers. The specification is doc/plan.rst, the
 ports and registers are in doc/interface.rst, and doc/integration.rst has the
 notes for chip integration.
 
-![quad_xbar routed (run r13): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels, the depth-port buffers along the east edge](runs/pictures/r13_quad_xbar_routed.png)
+![quad_xbar routed (run r15): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels, the depth-port buffers along the east edge](runs/pictures/r15_quad_xbar_routed.png)
 
 ## Targets and results
 
-The figures come from run r13 (commit fdf8baa): one `RECORD=1 make signoff`
-in a clean checkout with an empty build folder, which rebuilt every level of
-the first stepping to GDS and views, made the second stepping from those
-routed databases by ECO, signed off all six configurations (SIGNOFF PASS)
-and wrote their figures to runs/signoff.csv, and ran the project's own
-checks on both steppings, the ECO count, the R5 run and the hand-off with its
-read-back. The sign-off command refuses `--record` together with `--release`,
-so the release run is a run of its own on that record and has not been made
-yet (see Status). The partitions' databases of both steppings equal r08's
-and r12's byte for byte, so their figures are r08's as well; the top was laid
-out anew against views written from sign-off's extraction.
-runs/r13_record.rst has the record, and runs/runs.rst the table of runs.
+The figures come from run r15 (commit eeecfad), the release run of release
+1.1: one `RELEASE=1 make signoff` in a clean checkout with an empty build
+folder, which rebuilt every level of the first stepping to GDS and views,
+made the second stepping from those routed databases by ECO, signed off all
+six configurations with the release bars (SIGNOFF PASS with `--release`),
+compared with the record, and ran the project's own checks on both
+steppings, the ECO count, the R5 run and the hand-off with its read-back.
+The record in runs/signoff.csv was written by r14, `RECORD=1 make signoff`
+in a clean checkout of commit f5f12e2, whose layout inputs are eeecfad's;
+that build, brought to eeecfad by its stamps, and r15's are equal byte for
+byte at every stage, level and stepping and in the hand-off. The partitions'
+databases of both steppings equal r08's, so their figures are r08's as well.
+runs/r15_release.rst has the release run, runs/r14_record.rst the record,
+and runs/runs.rst the table of runs.
 
-| Target | Specification | First stepping (r13) | Second stepping (r13) |
+| Target | Specification | First stepping (r15) | Second stepping (r15) |
 |---|---|---|---|
 | Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +139.2 ps (top, timed with the partitions' views) | +7.8 ps, +46.2 ps, +139.2 ps |
-| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +7.2 ps | +5.2 ps, +2.7 ps, +2.2 ps |
+| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +13.0 ps | +5.2 ps, +2.7 ps, +8.0 ps |
 | Hand-off read back in sign-off's timer | worst setup and hold of every level, mode and corner within 0.5 ps of sign-off, none below zero | all 72 figures equal to sign-off's (0.000 ps), none below zero | the same |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +46.2 ps (func SS), hold +0.6 ps (FF), both modes, pass | setup +46.2 ps (func SS); hold -4.1 ps at FF at 10 ps, both modes: a listed miss (see Status) |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +46.2 ps (func SS), hold +6.4 ps (FF), both modes, pass | setup +46.2 ps (func SS), hold +1.7 ps (FF, at 10 ps), both modes, pass |
 | Data max transition | 120 ps (first), 80 ps (second) | met at every level (worst 119.7, 101.1 and 79.2 ps) | met at every level (79.9, 79.6 and 79.2 ps) |
-| ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 0 of 358 (added and resized, counted from the databases); no cell moved |
+| ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 0 of 364 (added and resized, counted from the databases); no cell moved |
 | Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 | same RTL |
 | Port-to-queue write | at most 7 cycles | 6 cycles (RTL, held by assertions) | same RTL |
 | Credit return | at most 4 cycles | 3 edges (RTL) | same RTL |
 | Select and pop | one cycle | one cycle; met | same RTL |
-| Cells placed, all levels | about 108,000 | 115,972 after routing (4 x 19,169 + 27,352 + 11,944, taps and fill excluded) | 116,773 (4 x 19,367 + 27,361 + 11,944) |
+| Cells placed, all levels | about 108,000 | 116,184 after routing (4 x 19,169 + 27,352 + 12,156, taps and fill excluded) | 116,985 (4 x 19,367 + 27,361 + 12,156) |
 | Outline | locked die area per level | 9,783.24, 9,627.93, 59,256.85 um2 (goals pass); top 217.728 x 272.160 um (1.25:1) | frozen (frozen check) |
 | Utilization (standard cells with taps, plus macros, over the core) | slice 52%, crossbar 50% | 53.3%, 50.3% after routing | 53.6%, 50.3% |
 | Top channels | at most 12 um | widest 10.80 um | frozen |
 | SLVT share | at most 35% of cells | 4.5%, 4.8%, 2.2% | 4.6%, 4.8%, 2.2% |
-| Hold cells | under 8% of cell area | 4.22%, 3.02%, 5.29% | 4.19%, 3.02%, 5.29% (counted from the databases) |
+| Hold cells | under 8% of cell area | 4.22%, 3.02%, 6.10% | 4.19%, 3.02%, 6.10% (counted from the databases) |
 | Port skew at the top | 5% of the period (47.2 ps) from the mean | 45.7 ps (SS) | frozen tree |
 | Static IR drop, at about 3.0 mW a macro | 2% in a partition, 1% on the top grid | 0.24%, 0.13%, top 0.73% (VDD) | 0.24%, 0.13%, top 0.73% |
 | Layers | partitions M1-M5, top M1-M7 | routed so; sign-off routing passes at every level | the same |
 | DRC, LVS | clean | sign-off drc and lvs pass at every level | the same |
 | Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | the same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29, 26, 29 of 30; 19, 20, 18 of 20 | the same RTL and bench |
-| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 0 of 358 projected changes (no hold end at 10 ps); hold cells 4.22%, 3.02%, 5.29% after | 286, 11 and 0 made |
+| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 0 of 364 projected changes (no hold end at 10 ps); hold cells 4.22%, 3.02%, 6.10% after | 286, 11 and 0 made |
 
 The drop analysis charges each macro its Liberty power plus 1.5 mW, about
 3.0 mW a macro on the workload, twice the specification's 1.5 mW, so it is
 the stricter of the two. Power on the workload at TT: 30.2 mW a slice,
-15.0 mW the crossbar, 148.5 mW all levels (r13, first stepping).
+15.0 mW the crossbar, 148.5 mW all levels (r15, first stepping).
 
 ## Status
 
@@ -78,23 +80,30 @@ Closed:
   (`make layout`, about 13 minutes), with hold at the top repaired at the
   fast corner alone and a post-route stage that times each corner as
   sign-off does (doc/plan.rst, section Flow and sign-off timing).
-- The first stepping, signed off at every level in r13 (recorded), with the
-  own checks (scan shift, four-state reset, shares and channels, flat
-  timing, floorplan on the routed layout) and the R5 run.
+- The first stepping, signed off at every level with the release bars in
+  r15 (recorded in r14), with the own checks (scan shift, four-state reset,
+  shares and channels, flat timing, floorplan on the routed layout) and the
+  R5 run.
 - The second stepping of every level: made by `make eco` (eco/ and
   flow/post_route_eco.tcl) within the 3% and 8% bars, with no cell moved,
-  and signed off (signoff/LEVEL_s2.toml) in r13. The top's first stepping
-  meets the second's figures, so its ECO changes nothing.
+  and signed off (signoff/LEVEL_s2.toml) with the release bars in r15, its
+  own checks passing, flat timing across the levels included (hold +1.7 ps
+  at 10 ps). The top's post-route repair aims hold at 18 ps, since flat
+  timing counts the port budgets from the mean of all the registers, whose
+  nearest register arrives 6.3 ps before the top's own reference at FF
+  (runs/r13_record.rst); the top's first stepping then meets the second's
+  figures, so its ECO changes nothing.
 - One extraction for every timing figure: the finish stage and the ECO
   extract the DEF as sign-off does, the partitions' timing views are written
   from that SPEF, and the hand-off carries it with an SDC for each mode and
   corner. The hand-off's read-back in sign-off's timer agrees with sign-off
-  at all 72 figures of r13 (doc/integration.rst, sections Hand-off views
+  at all 72 figures of r15 (doc/integration.rst, sections Hand-off views
   and Steppings; tools/README.rst names the tool of each step).
 - Content stamps over every input of every stage, synthesis included, and
-  the kit's files; two builds of commit fdf8baa (the working build, brought
-  up to date by its stamps, and r13's clean one) are equal byte for byte at
-  every stage and level of both steppings (runs/r13_record.rst).
+  the kit's files; two clean builds of the release commit eeecfad (r14's,
+  brought to eeecfad by its stamps, and r15's) are equal byte for byte at
+  every stage and level of both steppings and in the hand-off (`make
+  compare-builds`, runs/r15_release.rst).
 - `make signoff` builds, signs off and checks both steppings; `make handoff`
   builds the hand-off views of both and reads them back, listed in
   doc/integration.rst.
@@ -104,28 +113,11 @@ Releases (each tagged vVERSION as well):
 | Version | Commit | Run | What changed |
 |---|---|---|---|
 | 1.0 | bf8f70f | r12 | both steppings of every level signed off with `--release`; hand-off views of both steppings |
-| 1.1 | not yet | | to carry views and hand-off on sign-off's extraction, the read-back held to sign-off, repeatable builds and the top rebuilt against the new views; its release run is still to come (below) |
+| 1.1 | eeecfad | r15 | views and hand-off on sign-off's extraction, the read-back held to sign-off at every level, mode, corner and stepping, the top rebuilt against the new views with its hold aimed at 18 ps (flat hold of the second stepping +1.7 ps), builds that repeat byte for byte |
 
 Open:
 
-- The second stepping's flat timing across the levels: hold -4.1 ps in
-  r13, at the top's inputs and at `scan_in[18]` into the crossbar (own
-  check `own-checks-s2`, a listed miss). Sign-off reads +2.2 ps there, and
-  flat timing from the hand-off SDC +2.2 ps too, so the partitions' views
-  are faithful: flat timing counts the port budgets from the mean of all the
-  registers, the partitions' included, whose nearest register arrives
-  6.3 ps before the top's own reference register at FF (1.3 ps in r12).
-  After r13 the top's post-route repair aims hold at 18 ps instead of 12 ps
-  (flow/settings/quad_xbar.tcl); a trial build of that commit gave +1.7 ps of flat hold in
-  the second stepping (+6.4 ps in the first), +13.0 ps of hold in sign-off's
-  slack check of the top's first stepping, hold cells at 6.10% of the top's
-  cell area, and again no ECO change. Its record and release runs are
-  still to come.
-- The release run (`RELEASE=1 make signoff`, six SIGNOFF PASS with
-  `--release`) of release 1.1. The sign-off command refuses `--record` with
-  `--release` ("CI and releases compare figures with the record; write it in
-  a run of your own"), so it follows a record run, as r09 followed r08.
-- Nothing in signoff/pending.
+- Nothing in signoff/pending, and no listed miss.
 
 Left as they are:
 
