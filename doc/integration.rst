@@ -78,8 +78,10 @@ Clocks and resets
 - ``presetn`` may be asserted alone at any time. Traffic, the active
   configuration and a copy already requested are not affected, and the APB
   master should be reset with it.
-- ``test_mode`` and ``scan_en`` are 0 in functional mode. ``test_mode`` at 1
-  bypasses the reset synchronizers.
+- ``test_mode`` and ``scan_en`` are 0 in functional mode. ``test_mode`` is 1
+  in scan test only. It bypasses the reset synchronizers, so a reset must then
+  be low across a rising edge of each clock, and it holds every clock gate
+  open, so the block carries no traffic.
 
 Both resets are asynchronous at the port and have no hold check. The SDC
 bounds ``rst_n`` to one core period (943 ps) and ``presetn`` to 10 ns from the
@@ -93,8 +95,8 @@ Changing the tile table
 The active tile size and slice table change only through a copy, which waits
 until the core is idle. Software changes them as follows:
 
-#. Stop the raster engines after a complete primitive, so that every
-   primitive sent has been ended.
+#. Stop the raster engines so that every primitive up to the newest one sent
+   has been sent and ended.
 #. Read ``STATUS`` until bit 5 (core idle) is set. The copy would wait by
    itself, but it holds the APB bus while it waits.
 #. Write ``TILE_SIZE`` and ``SLICE_MAP``.

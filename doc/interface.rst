@@ -62,7 +62,9 @@ the domain of the port is in reset.
      - 1
      -
      -
-     - static, 1 in test, bypasses the reset synchronizers
+     - static, 0 in functional mode. 1 in scan test only, where it bypasses
+       the reset synchronizers and holds every clock gate open, so the block
+       carries no traffic.
    * - ``scan_in``
      - in
      - 23
@@ -164,7 +166,7 @@ the domain of the port is in reset.
      - 32
      - pclk
      - 0
-     - read data, valid with ``apb_pready`` and 0 otherwise
+     - read data, valid with ``apb_pready`` on a read, and 0 otherwise
    * - ``apb_pready``
      - out
      - 1
@@ -471,8 +473,8 @@ Core reset
 ----------
 
 - ``rst_n`` must stay low for at least 6 ns with both clocks running, which
-  spans six ``clk`` edges. A pulse shorter than a ``pclk`` period still
-  resets the core and is still seen by the APB side.
+  spans six ``clk`` edges. With ``test_mode`` at 0, a pulse shorter than a
+  ``pclk`` period still resets the core and is still seen by the APB side.
 - The reset reaches the core logic by the fourth ``clk`` edge after ``rst_n``
   falls, or the fifth when ``rst_n`` falls just before an edge, through the
   top's pipeline flop and the partitions' own reset flops. From then until it ends, ``re<s>_credit`` and ``ds<k>_valid`` are
@@ -521,11 +523,12 @@ APB reset
   is already under way.
 - ``SCRATCH`` returns to 0. ``TILE_SIZE``, ``SLICE_MAP``, the crossing's
   request and operation, the active registers and all traffic are not
-  affected.
+  affected. A write to ``TILE_SIZE`` or ``SLICE_MAP`` cut by ``presetn`` may
+  or may not take effect.
 
 With ``test_mode`` at 1 the synchronizers are bypassed, and each reset reaches
 its registers through its pipeline flop, one edge of their clock after the
-port.
+port. A reset must then be low across a rising edge of each clock.
 
 Requests that meet
 ==================
@@ -563,6 +566,8 @@ Requests that meet
        cycle with ``apb_pslverr`` 1, ``apb_prdata`` 0 and no effect. ``ID``,
        ``SCRATCH``, a ``COPY`` read and reads of ``TILE_SIZE`` and
        ``SLICE_MAP``, which return their reset values, are served as usual.
+       A read of them decided at the first edge at which the registers act
+       on the flag still returns the value from before the reset.
    * - A core access waiting on the crossing when a core reset starts
      - It completes with ``apb_pslverr`` 1, with ``apb_pready`` high within
        three ``pclk`` cycles of the fall of ``rst_n``, and drops its request.

@@ -757,11 +757,10 @@ After its own reset the core side acts on a request only once it has seen it
 low, so a request left high across the reset is never taken as a new one.
 
 The flag must not miss a core reset. A pulse on ``rst_n`` shorter than a
-``pclk`` period, although below the minimum of the interface specification,
-still resets the core, which then waits to see the request low while the APB
-side waits for an acknowledge that never comes. A plain two-flop synchronizer
-could miss such a pulse between two ``pclk`` edges, and ``apb_pready`` would
-stay low for good. The asynchronous clear of
+``pclk`` period still resets the core, which then waits to see the request
+low while the APB side waits for an acknowledge that never comes. A plain
+two-flop synchronizer could miss such a pulse between two ``pclk`` edges, and
+``apb_pready`` would stay low for good. The asynchronous clear of
 ``u_apb_core_sync`` holds its second flop low from the fall of ``rst_n`` until
 the second ``pclk`` edge after it rises, so the flag is seen high at two
 ``pclk`` edges or more after any ``rst_n`` pulse. The first of them already
