@@ -70,7 +70,7 @@
       "+test=apb_reset,pass_through",
       "+test=stale_bound",
       "+test=span_limit,span_hold",
-      "+test=apb_core_reset,short_core_reset,reset_copy_race",
+      "+test=apb_core_reset,short_core_reset,reset_copy_race,flag_fall_write",
       "+test=copy_apb_reset",
       "+test=power_up,registers",
       "+test=backpressure,marker_credit",

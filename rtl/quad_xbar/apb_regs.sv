@@ -109,6 +109,13 @@ module apb_regs
   assign start_request = active && core_access && !core_in_reset && !waiting_q && !request_q && !ack_sync;
   assign complete      = apb_psel && apb_penable && pready_q;
 
+  // A write takes effect at the edge that completes it, one edge after the
+  // edge that decided it, and only if that decision was not a refusal: the
+  // core-reset flag can fall between the two edges.
+  logic write_accepted;
+
+  assign write_accepted = complete && apb_pwrite && !pslverr_q;
+
   // READ DATA
   logic [31:0] scratch_q;
   logic [31:0] local_read_data;
@@ -157,7 +164,7 @@ module apb_regs
   always_ff @(posedge pclk) begin
     if (!apb_reset_n)
       scratch_q <= '0;
-    else if (complete && apb_pwrite && register_index == REG_SCRATCH)
+    else if (write_accepted && register_index == REG_SCRATCH)
       scratch_q <= apb_pwdata;
   end
 
@@ -179,9 +186,9 @@ module apb_regs
       end else if (request_q && ack_sync) begin
         request_q <= 1'b0;
       end
-      if (complete && apb_pwrite && register_index == REG_TILE_SIZE)
+      if (write_accepted && register_index == REG_TILE_SIZE)
         tile_size_q <= apb_pwdata[1:0];
-      if (complete && apb_pwrite && register_index == REG_SLICE_MAP)
+      if (write_accepted && register_index == REG_SLICE_MAP)
         slice_map_q <= apb_pwdata;
     end
   end
