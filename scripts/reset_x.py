@@ -26,8 +26,21 @@ CONTROL_OUTPUTS = {
 CORE_PERIOD = 0.943
 APB_PERIOD = 10.0
 RESET_NS = 200.0      # both resets low from the start
-APPLIED_NS = 40.0     # the specification's shortest reset
 RUN_NS = 800.0
+
+# TIME FROM WHICH OUTPUTS MUST BE KNOWN
+# At the top, from the end of the shortest legal rst_n, 6 ns. Behind the top's
+# synchronizer and pipeline flop such a pulse holds a partition's synchronous
+# rst_n low at eight clk edges or more, so a partition's outputs must be known
+# from the eighth rising edge after its reset starts (clk rises first at half
+# a period).
+CORE_RESET_NS = 6.0
+PARTITION_RESET_EDGES = 8
+KNOWN_FROM_NS = {
+    "quad_xbar": CORE_RESET_NS,
+    "order_slice": CORE_PERIOD / 2 + (PARTITION_RESET_EDGES - 1) * CORE_PERIOD,
+    "xbar": CORE_PERIOD / 2 + (PARTITION_RESET_EDGES - 1) * CORE_PERIOD,
+}
 
 # APB reads after reset at the top: ID, STATUS (a core register behind the
 # crossing) and an unmapped address.
@@ -97,7 +110,7 @@ def write_bench(args):
         "  initial begin",
         f'    trace = $fopen("{trace}", "w");',
         "    if (trace == 0) $fatal(1, \"cannot write the trace\");",
-        f"    #{APPLIED_NS};",
+        f"    #{KNOWN_FROM_NS[args.level]:.4f};",
         "    forever begin",
         "      @(negedge clk);",
         '      $fdisplay(trace, "%0d %b", $rtoi($realtime * 1000.0), watched);',
@@ -178,7 +191,8 @@ def judge(args):
             print(f"  {bit} is {value} at {time / 1000:.3f} ns")
         print(f"FAIL: {len(unknown)} of {len(watched)} control output bits are unknown after reset")
         return 1
-    print(f"PASS: {len(watched)} control output bits known in all {samples} samples from {APPLIED_NS:.0f} ns")
+    print(f"PASS: {len(watched)} control output bits known in all {samples} samples from "
+          f"{KNOWN_FROM_NS[args.level]:.3f} ns")
     return 0
 
 
