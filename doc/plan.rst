@@ -1148,10 +1148,11 @@ the macro pin behind the gate.
 
 The branch leaves the clock port through a spine buffer below the macro row,
 which drives one buffer at the middle of each half of the row, and those
-drive a buffer a macro pair. Sign-off's limit check holds this branch to
-the data transition limit (it listed the pair buffer's input against 80 ps,
-though the timer counts the pin as clock network; the reason was not
-traced), so the second stepping's 80 ps applies to it. One spine wire along the whole row
+drive a buffer a macro pair. Sign-off's limit check holds this branch, like
+every pin of the propagated clock network, to the second stepping's 80 ps.
+The timer applies a clock-path limit only to the pins of an ideal clock and
+takes the tightest of the limits that reach a pin, so the clock network
+cannot keep a looser limit than the data. One spine wire along the whole row
 gave the far pair's buffer 84.4 ps at SS (run r07), and spines of their own
 on the clock port gave the port's wire up to 114 ps (run r08, section
 Attempts on the way).

@@ -80,19 +80,15 @@ foreach end [find_timing_paths -path_delay max -group_path_count 10000000 -endpo
 
 # DATA TRANSITIONS
 # The limit check itself lists the pins, so that a pin counts as data or as
-# clock network just as it does in sign-off: a pin of the clock network can
-# carry the data limit too (the slice's macro clock branch did). The data
-# limit is set to the aim for the listing. Pins of
-# the clock network are listed apart, since the tree is frozen. A net is
-# listed once, at its slowest pin.
-set slew_limit [expr {$eco_slew_limit - $eco_slew_margin}]
-set slow_nets [dict create]
-set clock_pins [dict create]
-if {$corner eq "slow"} {
-  set_max_transition $slew_limit -data_path [all_clocks]
+# clock network just as it does in sign-off. The limit is set on the design at
+# the aim, as the stepping's constraints set it, so that nets on no clocked
+# path are listed too. Pins of the clock network are listed apart, since the
+# tree is frozen. A net is listed once, at its slowest pin.
+proc slew_listing {} {
   with_output_to_variable listing {
     report_check_types -max_slew -violators -max_count 100000000 -no_line_splits -digits 3
   }
+  set found {}
   foreach line [split $listing \n] {
     set line [string trim $line]
     if {$line eq "" || [regexp {^(max slew|Pin\s+Limit|-+)} $line]} {
@@ -101,6 +97,42 @@ if {$corner eq "slow"} {
     if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> name limit slew slack]} {
       fail "unparsed line of the slew check: $line"
     }
+    lappend found $name $slew
+  }
+  return $found
+}
+
+set slew_limit [expr {$eco_slew_limit - $eco_slew_margin}]
+set slow_nets [dict create]
+set clock_pins [dict create]
+set unclocked_worst {}
+if {$corner eq "slow"} {
+  # Pins on no clocked path: every pin is listed under a vanishing design
+  # limit, and those that a vanishing limit on the clocks' data paths lists
+  # again are on a clocked path.
+  set_max_transition 1e6 [current_design]
+  set_max_transition 0.001 -data_path [all_clocks]
+  set clocked [dict create]
+  foreach {name slew} [slew_listing] {
+    dict set clocked $name 1
+  }
+  set_max_transition 0.001 [current_design]
+  set unclocked_pins 0
+  foreach {name slew} [slew_listing] {
+    if {[dict exists $clocked $name]} {
+      continue
+    }
+    incr unclocked_pins
+    if {$unclocked_worst eq "" || $slew > [lindex $unclocked_worst 0]} {
+      set unclocked_worst [list $slew $name]
+    }
+  }
+  if {$unclocked_worst eq ""} {
+    fail "the slew check found no pin on an unclocked path"
+  }
+
+  set_max_transition $slew_limit [current_design]
+  foreach {name slew} [slew_listing] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       set port [get_ports -quiet $name]
@@ -111,7 +143,7 @@ if {$corner eq "slow"} {
       set net_name $name
     } else {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} {
+      if {$net in {"" NULL}} {
         continue
       }
       set net_name [get_full_name $net]
@@ -142,6 +174,9 @@ dict for {pin slew} $clock_pins {
 proc worst {slack} {
   expr {$slack eq "" ? "none" : [format %.3f $slack]}
 }
+if {$unclocked_worst ne ""} {
+  puts $items [list unclocked_slew [format %.3f [lindex $unclocked_worst 0]] [lindex $unclocked_worst 1] $unclocked_pins]
+}
 puts $items [list summary $mode $corner hold_ends $hold_count worst_hold [worst $hold_worst] \
   setup_ends $setup_count worst_setup [worst $setup_worst] slow_nets $slow_count \
   slow_clock_pins [dict size $clock_pins]]
@@ -150,3 +185,7 @@ close $items
 file rename -force $report.new $report
 puts "eco timing $mode $corner: $slow_count slow nets, [dict size $clock_pins] slow clock pins,\
   $hold_count hold ends, $setup_count setup ends"
+if {$unclocked_worst ne ""} {
+  puts "eco timing $mode $corner: worst transition on no clocked path [format %.1f [lindex $unclocked_worst 0]] ps\
+    at [lindex $unclocked_worst 1], of $unclocked_pins pins"
+}

@@ -68,6 +68,10 @@ proc time_layout {def tag} {
           lassign $line kind slew pin
           dict set found clock_slew $pin $slew
         }
+        unclocked_slew {
+          lassign $line kind slew pin count
+          puts "eco $tag: $session worst transition on no clocked path $slew ps at $pin, of $count pins"
+        }
         summary {
           dict lappend found summary [lrange $line 1 end]
           puts "eco $tag: [lrange $line 1 end]"

@@ -3,8 +3,9 @@ design = "design.json"
 name = "quad_xbar_s2"
 
 # SECOND STEPPING
-# The hold uncertainty is tightened here. The data transition limit of 80 ps
-# comes from eco/stepping2.sdc, since the locked limits set max_slew_ns.
+# The hold uncertainty is tightened here. The transition limit of 80 ps, on
+# every net, comes from eco/stepping2.sdc, since the locked limits set
+# max_slew_ns.
 
 [[timing.clock]]
 name = ["clk"]
