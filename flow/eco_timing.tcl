@@ -109,7 +109,8 @@ set unclocked_worst {}
 if {$corner eq "slow"} {
   # Pins on no clocked path: every pin is listed under a vanishing design
   # limit, and those that a vanishing limit on the clocks' data paths lists
-  # again are on a clocked path.
+  # again are on a clocked path. The timer takes the tightest limit at a pin,
+  # so the data-path limit is lifted again before the listing at the aim.
   set_max_transition 1e6 [current_design]
   set_max_transition 0.001 -data_path [all_clocks]
   set clocked [dict create]
@@ -131,6 +132,7 @@ if {$corner eq "slow"} {
     fail "the slew check found no pin on an unclocked path"
   }
 
+  set_max_transition 1e6 -data_path [all_clocks]
   set_max_transition $slew_limit [current_design]
   foreach {name slew} [slew_listing] {
     set pin [get_pins -quiet $name]
