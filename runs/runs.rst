@@ -351,6 +351,17 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - as r14
      - as r14
+   * - r16
+     - b5150bd
+     - all six configurations
+     - recorded sign-off (six PASS), own checks of both steppings PASS; the top laid out again from the mended APB registers, the second stepping's 80 ps on every net
+     - as r08 (partitions, first stepping); slice +3.8 (second); top +156.6, +156.6
+     - 0
+     - as r08 (partitions, first stepping); slice +5.2 (second); top +13.0, +8.0 (10 ps)
+     - none
+     - 0
+     - as r08 (partitions, first stepping); slice 19,373 (second); top 12,531, 12,532
+     - slice 2,813.2 (second); top 1,685.0, 1,685.1
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -369,3 +380,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r13_record.rst: views and hand-off on sign-off's extraction, the top rebuilt against them, all six configurations recorded
 - r14_record.rst: the top's hold aimed at 18 ps, all six configurations recorded, own checks of both steppings passing
 - r15_release.rst: the release run of v1.1, and two builds of its commit equal byte for byte
+- r16_record.rst: the mended APB registers and the second stepping's 80 ps on every net, all six configurations recorded
