@@ -14,7 +14,8 @@ specification.
 The block is handed off as two steppings of the same layout. The second is
 reached by an ECO on the first and differs only in its timing figures
 (section Steppings). Unless a figure says otherwise, it comes from the hand-off
-views of the first stepping, made from the databases of run r15.
+views of the first stepping, made from the databases of run r16, which the
+clean build of run r17 repeats byte for byte.
 
 Raster engines
 ==============
@@ -86,7 +87,7 @@ Clocks and resets
 Both resets are asynchronous at the port and have no hold check. The SDC
 bounds ``rst_n`` to one core period (943 ps) and ``presetn`` to 10 ns from the
 port to their synchronizers, without clock latency. With those bounds
-``rst_n`` has 727.3 ps of slack at SS and ``presetn`` 4,712.3 ps. Every path
+``rst_n`` has 777.3 ps of slack at SS and ``presetn`` 4,648.6 ps. Every path
 between ``clk`` and ``pclk`` is bounded to one core period in the same way.
 
 Changing the tile table
@@ -201,46 +202,49 @@ its early and late arrival, and the reference pin of each corner's SDC.
      - Reference pin, and its arrival from the mean (ps)
    * - ``clk``
      - SS
-     - 325.5
-     - -28.9 to +45.7
-     - +29.9 to +45.7
-     - ``u_raster_link3.data_q[57]``, -1.5
+     - 323.6
+     - -28.1 to +40.5
+     - +26.9 to +40.5
+     - ``u_apb_regs.read_holding_q[21]``, -9.3
    * - ``clk``
      - TT
-     - 250.6
-     - -22.7 to +35.5
-     - +23.3 to +35.5
-     - ``u_raster_link3.data_q[123]``, +0.2
+     - 246.6
+     - -21.4 to +30.2
+     - +18.5 to +30.2
+     - ``u_apb_regs.read_holding_q[21]``, -5.0
    * - ``clk``
      - FF
-     - 210.4
-     - -19.5 to +30.1
-     - +19.0 to +30.1
-     - ``u_apb_regs.slice_idle_q[1]``, -1.0
+     - 205.8
+     - -19.3 to +24.5
+     - +13.7 to +24.5
+     - ``u_raster_link0.data_q[22]``, -2.9
    * - ``pclk``
      - SS
-     - 57.7
-     - -0.7 to +0.7
-     -
-     - ``u_apb_regs.scratch_q[8]``, 0.0
-   * - ``pclk``
-     - TT
-     - 44.2
-     - -1.0 to +1.2
-     -
-     - ``u_apb_regs.scratch_q[8]``, 0.0
-   * - ``pclk``
-     - FF
-     - 37.3
-     - -1.2 to +1.8
+     - 66.1
+     - -0.8 to +1.6
      -
      - ``u_apb_regs.scratch_q[1]``, 0.0
+   * - ``pclk``
+     - TT
+     - 49.2
+     - -1.1 to +2.5
+     -
+     - ``u_apb_regs.slice_map_q[4]``, 0.0
+   * - ``pclk``
+     - FF
+     - 40.5
+     - -1.3 to +3.2
+     -
+     - ``u_apb_regs.scratch_q[2]``, 0.0
 
 The 576 registers of the second pass-through stage are clocked late on
-purpose (specification, section Hold at the top's inputs), +29.9 to +45.7 ps
-after the mean at SS. Each reference pin is within 1.5 ps of the mean. Port
-delays must be counted from the pin that the corner's SDC names, not from the
-mean itself, or the inputs gain that much hold and lose as much setup.
+purpose (specification, section Hold at the top's inputs), +26.9 to +40.5 ps
+after the mean at SS. They pull the mean of ``clk`` up, and at SS no other
+register arrives later than 9.3 ps before it, so the reference pin of
+``clk`` lies 9.3 ps before the mean at SS, 5.0 ps at TT and 2.9 ps at FF.
+Those of ``pclk`` lie at the mean. Port delays must be counted from the pin
+that the corner's SDC names, not from the mean itself, or the inputs gain
+that much hold and lose as much setup.
 
 Inside the partitions the registers lie close around the mean, and each
 reference pin is within 0.1 ps of it.
@@ -294,47 +298,47 @@ for the ``func`` mode.
      - Hold slack, FF (ps)
    * - ``re<s>_valid``, ``_end``, ``_data`` in
      - 0.51
-     - +139.2
-     - +13.1
+     - +156.6
+     - +13.0
    * - ``re<s>_credit`` out
      - 0.51
-     - +190.2
-     - +54.7
+     - +228.2
+     - +55.4
    * - ``pt_in`` in
      - 0.42
-     - +284.6
+     - +268.2
      - +13.0
    * - ``pt_out`` out
      - 0.42
-     - +222.6
-     - +83.3
+     - +216.5
+     - +73.5
    * - ``ds<k>_ready`` in
      - 0.33
-     - +148.5
-     - +28.1
+     - +161.5
+     - +13.2
    * - ``ds<k>_valid``, ``_data`` out
      - 0.33
-     - +290.4
-     - +53.7
+     - +266.5
+     - +63.1
    * - ``apb_*`` in
      - 5.0
-     - +4,108.3
-     - +16.5
+     - +4,099.2
+     - +15.4
    * - ``apb_*`` out
      - 5.0
-     - +4,507.3
-     - +60.1
+     - +4,523.6
+     - +76.8
    * - ``scan_in`` in, 0.35 ns for bits 21 to 0 and 5.0 ns for bit 22
      - 0.35, 5.0
-     - +174.6
-     - +13.5
+     - +160.5
+     - +16.4
    * - ``scan_out`` out, as ``scan_in``
      - 0.35, 5.0
-     - +167.1
-     - +58.9
+     - +183.3
+     - +69.5
 
 No end is below 0. In ``shift`` mode the scan ports have 5 ns and
-+4,574.1 ps of setup slack, with the same hold.
++4,567.5 ps of setup slack, with the same hold.
 
 These figures come from the hand-off's read-back: the timer that sign-off
 runs (OpenSTA in OpenROAD), on the hand-off files alone, one mode and corner
@@ -387,7 +391,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS
 and 0.77 V at FF). The top grid on M6 and M7 feeds each partition's M5 grid
 from above. Sign-off ran the sustained workload on the final netlists of run
-r15 (first stepping; the second reads within 0.2 mW at each level). Its power
+r16 (first stepping; the second reads within 0.2 mW at each level). Its power
 and static drop on ``VDD`` are given below.
 
 .. list-table::
@@ -407,7 +411,7 @@ and static drop on ``VDD`` are given below.
      - 0.13%
      - 2%
    * - quad_xbar grid
-     - 148.5 for all levels (estimate)
+     - 148.7 for all levels (estimate)
      - 0.73% (estimate)
      - 1%
 
@@ -491,8 +495,8 @@ with the sign-off run's to 0.5 ps and none to be below zero
 failing on a read-back 0.6 ps off sign-off and on one below zero.
 
 ``HANDOFF_THREADS`` sets the threads of each session (2 by default), and
-``make -j`` runs sessions side by side. In run r15, ``make -j6 handoff``
-wrote and read back both steppings in 688 s.
+``make -j`` runs sessions side by side. In run r16, ``make -j6 handoff``
+wrote and read back both steppings in 611 s.
 
 Steppings
 =========
@@ -507,17 +511,21 @@ the first stepping followed by ``eco/stepping2.sdc``.
    :widths: 40 30 30
 
    * - Figure
-     - First stepping (r15)
-     - Second stepping (r15)
+     - First stepping (r16)
+     - Second stepping (r16)
    * - hold uncertainty, every clock
      - 5 ps
      - 10 ps
-   * - maximum data transition
+   * - maximum transition
      - 120 ps
-     - 80 ps
+     - 80 ps on every net, the clock network and nets on no clocked path
+       (``scan_en``, ``test_mode``, the resets) included
+   * - worst transition on no clocked path (order_slice, xbar, quad_xbar)
+     - 107.8, 70.9, 67.2 ps
+     - 77.8, 70.9, 67.2 ps
    * - instances added or resized (order_slice, xbar, quad_xbar)
      - none
-     - 286, 11, 0 (limits 575, 820, 364), none moved
+     - 292, 11, 1 (limits 575, 820, 375), none moved
    * - ``clk`` reference pins of the top's SDC
      - one for each corner (section Clock arrival)
      - the same (the tree is frozen)
@@ -531,7 +539,7 @@ across the levels, where the partitions' netlists and parasitics from their
 own sign-off runs stand in for their views. Setup is at SS and hold at FF,
 in ``func`` mode; ``shift`` mode reads the same hold and more setup.
 
-First stepping (r15), 5 ps of hold uncertainty:
+First stepping (r16), 5 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +572,13 @@ First stepping (r15), 5 ps of hold uncertainty:
      - see all levels
    * - quad_xbar
      - setup, SS
-     - +139.2
-     - +139.2
+     - +156.6
+     - +156.6
      - see all levels
    * - quad_xbar
      - hold, FF
-     - +7.2
-     - +7.2
+     - +13.0
+     - +13.0
      - see all levels
    * - all levels, flat
      - setup, SS
@@ -581,9 +589,9 @@ First stepping (r15), 5 ps of hold uncertainty:
      - hold, FF
      -
      -
-     - +0.6
+     - +9.8
 
-Second stepping (r15), 10 ps of hold uncertainty:
+Second stepping (r16), 10 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -596,8 +604,8 @@ Second stepping (r15), 10 ps of hold uncertainty:
      - Flat timing (ps)
    * - order_slice
      - setup, SS
-     - +7.8
-     - +7.8
+     - +3.8
+     - +3.8
      - see all levels
    * - order_slice
      - hold, FF
@@ -616,8 +624,8 @@ Second stepping (r15), 10 ps of hold uncertainty:
      - see all levels
    * - quad_xbar
      - setup, SS
-     - +139.2
-     - +139.2
+     - +156.6
+     - +156.6
      - see all levels
    * - quad_xbar
      - hold, FF
@@ -633,26 +641,23 @@ Second stepping (r15), 10 ps of hold uncertainty:
      - hold, FF
      -
      -
-     - +1.7 (+4.8 from the hand-off SDC)
+     - +4.8
 
 The read-back agrees with sign-off at every level, mode, corner and stepping
 (72 figures) to 0.000 ps, none below zero (``build/handoff/work/compare.txt``
-of r15). Flat timing counts the port budgets from the mean clock arrival of
-all the registers of the flat design, the partitions' included, and at FF the
-register nearest that mean arrives 6.3 ps before the top's own reference
-register, which the hand-off SDC names. Every input of the top therefore
-reads about 6.3 ps less hold flat than in sign-off. The top's post-route
-repair aims hold at 18 ps, 8 ps above the second stepping's 10 ps, to cover
-that; run r13, with 12 ps, read -4.1 ps flat in the second stepping. Read
-with the second stepping's hand-off SDC (``make flat-timing-func-FF
-FLAT_SUFFIX=_s2 FLAT_SDC=build/handoff/s2/quad_xbar/quad_xbar_func_fast.sdc``),
-flat timing takes the top's own reference register as sign-off does, and
-its worst hold end lies inside the crossbar, at +9.8 ps in the first
-stepping and +4.8 ps in the second (``g_source[1].u_ingress``, timed on r14's
-build, which r15 repeats byte for byte). The partitions' figures are r08's,
-whose databases r15 rebuilt byte for byte.
-The R5 run of r15 projected the ECO from the first stepping's routed layout
-at 236, 9 and 0 changes (limits 575, 820, 364), with no hold end at 10 ps.
+of r16). Flat timing counts the port budgets from the mean clock arrival of
+all the registers of the flat design, the partitions' included, and at FF
+the register nearest that mean can arrive several picoseconds before the
+top's own reference register, which the hand-off SDC names (6.3 ps in run
+r13). The top's post-route repair therefore aims hold at 18 ps, 8 ps above
+the second stepping's 10 ps. In r16 the worst flat hold end lies inside the
+crossbar (``g_source[1].u_ingress``), at +9.8 ps in the first stepping and
++4.8 ps in the second, and no input of the top is among the ten worst
+``clk`` ends. ``make flat-timing-func-FF FLAT_SUFFIX=_s2
+FLAT_SDC=build/handoff/s2/quad_xbar/quad_xbar_func_fast.sdc`` reads the
+top's ports with the hand-off SDC instead.
+The R5 run of r16 projected the ECO from the first stepping's routed layout
+at 236, 9 and 1 changes (limits 575, 820, 375), with no hold end at 10 ps.
 The Liberty views of each stepping are written from its own layout, and its
 SDC carries its own figures.
 

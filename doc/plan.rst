@@ -1017,7 +1017,18 @@ The two registers arrived 1.3 ps apart at FF in run r11, and the aim became
 extraction, they arrived 6.3 ps apart and the second stepping's flat hold
 read -4.1 ps, so the aim is now 18 ps. Run r15, the release run of that
 aim, reads +1.7 ps of flat hold in the second stepping and +8.0 ps in
-sign-off, with the top's hold cells at 6.10% of its cell area.
+sign-off, with the top's hold cells at 6.10% of its cell area. In run r16,
+the top laid out again from the mended APB registers, flat hold reads
++4.8 ps in the second stepping, with its worst end inside the crossbar, and
+the hold cells take 7.63%.
+
+The 6% aim was missed in r16 at the hold repair after global route. The
+estimate there put one end, a scan hop into
+``u_raster_link3.credit_q``, at -9.8 ps, below the -2 ps margin, and once
+one end misses the margin the hold repair also pads the ends that meet it
+narrowly: 349 hold cells at that stage, and 597 ends for the post-route
+repair instead of r15's 401. The margin of -2 ps only hides this behaviour
+while no end misses.
 
 Flow and sign-off timing
 ------------------------
@@ -1331,9 +1342,9 @@ pins and using little of their 350 ps, which flat timing has to confirm.
 Second stepping
 ===============
 
-The second stepping tightens hold uncertainty to 10 ps and data transition to
-80 ps, through an ECO that may add or resize at most 3% of each level's
-instances. The ECO cannot move the clock tree or add a cell over a partition,
+The second stepping tightens hold uncertainty to 10 ps and the transition
+limit to 80 ps on every net, clocked or not, through an ECO that may add or
+resize at most 3% of each level's instances. The ECO cannot move the clock tree or add a cell over a partition,
 so the first stepping already meets the second's figures where the ECO cannot
 reach:
 
