@@ -14,8 +14,7 @@ specification.
 The block is handed off as two steppings of the same layout. The second is
 reached by an ECO on the first and differs only in its timing figures
 (section Steppings). Unless a figure says otherwise, it comes from the hand-off
-views of the first stepping, made from the databases of run r16, which the
-clean build of run r17 repeats byte for byte.
+views of the first stepping, made from the databases of run r17.
 
 Raster engines
 ==============
@@ -391,7 +390,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V (0.63 V at SS
 and 0.77 V at FF). The top grid on M6 and M7 feeds each partition's M5 grid
 from above. Sign-off ran the sustained workload on the final netlists of run
-r16 (first stepping; the second reads within 0.2 mW at each level). Its power
+r17 (first stepping; the second reads within 0.2 mW at each level). Its power
 and static drop on ``VDD`` are given below.
 
 .. list-table::
@@ -495,8 +494,8 @@ with the sign-off run's to 0.5 ps and none to be below zero
 failing on a read-back 0.6 ps off sign-off and on one below zero.
 
 ``HANDOFF_THREADS`` sets the threads of each session (2 by default), and
-``make -j`` runs sessions side by side. In run r16, ``make -j6 handoff``
-wrote and read back both steppings in 611 s.
+``make -j`` runs sessions side by side. In run r17, ``make -j6 handoff``
+wrote and read back both steppings in 771 s.
 
 Steppings
 =========
@@ -511,8 +510,8 @@ the first stepping followed by ``eco/stepping2.sdc``.
    :widths: 40 30 30
 
    * - Figure
-     - First stepping (r16)
-     - Second stepping (r16)
+     - First stepping (r17)
+     - Second stepping (r17)
    * - hold uncertainty, every clock
      - 5 ps
      - 10 ps
@@ -522,10 +521,10 @@ the first stepping followed by ``eco/stepping2.sdc``.
        (``scan_en``, ``test_mode``, the resets) included
    * - worst transition on no clocked path (order_slice, xbar, quad_xbar)
      - 107.8, 70.9, 67.2 ps
-     - 77.8, 70.9, 67.2 ps
+     - 78.1, 70.9, 67.2 ps
    * - instances added or resized (order_slice, xbar, quad_xbar)
      - none
-     - 292, 11, 1 (limits 575, 820, 375), none moved
+     - 284, 11, 1 (limits 575, 820, 375), none moved
    * - ``clk`` reference pins of the top's SDC
      - one for each corner (section Clock arrival)
      - the same (the tree is frozen)
@@ -539,7 +538,7 @@ across the levels, where the partitions' netlists and parasitics from their
 own sign-off runs stand in for their views. Setup is at SS and hold at FF,
 in ``func`` mode; ``shift`` mode reads the same hold and more setup.
 
-First stepping (r16), 5 ps of hold uncertainty:
+First stepping (r17), 5 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +590,7 @@ First stepping (r16), 5 ps of hold uncertainty:
      -
      - +9.8
 
-Second stepping (r16), 10 ps of hold uncertainty:
+Second stepping (r17), 10 ps of hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -604,13 +603,13 @@ Second stepping (r16), 10 ps of hold uncertainty:
      - Flat timing (ps)
    * - order_slice
      - setup, SS
-     - +3.8
-     - +3.8
+     - +1.6
+     - +1.6
      - see all levels
    * - order_slice
      - hold, FF
-     - +5.2
-     - +5.2
+     - +5.1
+     - +5.1
      - see all levels
    * - xbar
      - setup, SS
@@ -645,18 +644,18 @@ Second stepping (r16), 10 ps of hold uncertainty:
 
 The read-back agrees with sign-off at every level, mode, corner and stepping
 (72 figures) to 0.000 ps, none below zero (``build/handoff/work/compare.txt``
-of r16). Flat timing counts the port budgets from the mean clock arrival of
+of r17). Flat timing counts the port budgets from the mean clock arrival of
 all the registers of the flat design, the partitions' included, and at FF
 the register nearest that mean can arrive several picoseconds before the
 top's own reference register, which the hand-off SDC names (6.3 ps in run
 r13). The top's post-route repair therefore aims hold at 18 ps, 8 ps above
-the second stepping's 10 ps. In r16 the worst flat hold end lies inside the
+the second stepping's 10 ps. In r17 the worst flat hold end lies inside the
 crossbar (``g_source[1].u_ingress``), at +9.8 ps in the first stepping and
 +4.8 ps in the second, and no input of the top is among the ten worst
 ``clk`` ends. ``make flat-timing-func-FF FLAT_SUFFIX=_s2
 FLAT_SDC=build/handoff/s2/quad_xbar/quad_xbar_func_fast.sdc`` reads the
 top's ports with the hand-off SDC instead.
-The R5 run of r16 projected the ECO from the first stepping's routed layout
+The R5 run of r17 projected the ECO from the first stepping's routed layout
 at 236, 9 and 1 changes (limits 575, 820, 375), with no hold end at 10 ps.
 The Liberty views of each stepping are written from its own layout, and its
 SDC carries its own figures.

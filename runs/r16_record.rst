@@ -10,8 +10,9 @@ of the partitions stopped on a parse error of the timing script and was run
 again). It signed off all six configurations with ``--record`` (their
 figures are the rows of runs/signoff.csv, committed as e955a04) and ran the
 own checks of both steppings, the ECO count, the R5 run and the hand-off
-with its read-back. The release run of the same commit's files from a clean
-checkout is r17.
+with its read-back. The release run, from a clean checkout of f679811, is
+r17; that commit's fix to the ECO's listing changed the slice's second
+stepping a little (runs/r17_release.rst).
 
 What changed since r15
 ----------------------

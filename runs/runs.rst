@@ -362,6 +362,17 @@ extracted parasitics at the worst corner, and DRC is the router's count.
      - 0
      - as r08 (partitions, first stepping); slice 19,373 (second); top 12,531, 12,532
      - slice 2,813.2 (second); top 1,685.0, 1,685.1
+   * - r17
+     - f679811
+     - all six configurations
+     - release sign-off (six PASS), own checks of both steppings PASS; equal byte for byte to r16's build brought to f679811
+     - as r16; slice +1.6 (second)
+     - 0
+     - as r16; slice +5.1 (second)
+     - none
+     - 0
+     - as r16; slice 19,367 (second)
+     - as r16; slice 2,812.7 (second)
 
 r02 is a testbench and mutant run and has no layout figures. Records:
 
@@ -381,3 +392,4 @@ r02 is a testbench and mutant run and has no layout figures. Records:
 - r14_record.rst: the top's hold aimed at 18 ps, all six configurations recorded, own checks of both steppings passing
 - r15_release.rst: the release run of v1.1, and two builds of its commit equal byte for byte
 - r16_record.rst: the mended APB registers and the second stepping's 80 ps on every net, all six configurations recorded
+- r17_release.rst: the release bars on the same layouts, and two builds of its commit equal byte for byte

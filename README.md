@@ -10,60 +10,65 @@ registers and the reset synchronizers. The specification is doc/plan.rst, the
 ports and registers are in doc/interface.rst, and doc/integration.rst has the
 notes for chip integration.
 
-![quad_xbar routed (run r15): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels, the depth-port buffers along the east edge](runs/pictures/r15_quad_xbar_routed.png)
+![quad_xbar routed (run r16): xbar strip west, four slices east, the pass-through bus on M7 over the slices with its repeaters in the channels, the depth-port buffers along the east edge](runs/pictures/r16_quad_xbar_routed.png)
 
 ## Targets and results
 
-The figures come from run r15 (commit eeecfad), the release run of release
-1.1: one `RELEASE=1 make signoff` in a clean checkout with an empty build
-folder, which rebuilt every level of the first stepping to GDS and views,
-made the second stepping from those routed databases by ECO, signed off all
-six configurations with the release bars (SIGNOFF PASS with `--release`),
-compared with the record, and ran the project's own checks on both
-steppings, the ECO count, the R5 run and the hand-off with its read-back.
-The record in runs/signoff.csv was written by r14, `RECORD=1 make signoff`
-in a clean checkout of commit f5f12e2, whose layout inputs are eeecfad's;
-that build, brought to eeecfad by its stamps, and r15's are equal byte for
-byte at every stage, level and stepping and in the hand-off. The partitions'
-databases of both steppings equal r08's, so their figures are r08's as well.
-runs/r15_release.rst has the release run, runs/r14_record.rst the record,
+The figures come from run r17 (commit f679811), one `RELEASE=1 make signoff`
+in a clean checkout with an empty build folder, which rebuilt every level of
+the first stepping to GDS and views, made the second stepping from those
+routed databases by ECO, signed off all six configurations with the release
+bars (SIGNOFF PASS with `--release`), compared with the record, and ran the
+project's own checks on both steppings, the ECO count, the R5 run and the
+hand-off with its read-back. The record in runs/signoff.csv was written by
+run r16, `RECORD=1 make signoff` on commit b5150bd. Between the two, a fix
+to the ECO's listing (f679811) changed the order in which the ECO repairs
+the slice's slow nets, so the slice's second stepping differs slightly from
+r16's and lies within the record's bars. r16's build, brought to f679811 by
+its stamps, and r17's clean build are equal byte for byte at every stage,
+level and stepping and in the hand-off (`make compare-builds`).
+runs/r17_release.rst has the release run, runs/r16_record.rst the record,
 and runs/runs.rst the table of runs.
 
-| Target | Specification | First stepping (r15) | Second stepping (r15) |
+| Target | Specification | First stepping (r17) | Second stepping (r17) |
 |---|---|---|---|
-| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +139.2 ps (top, timed with the partitions' views) | +7.8 ps, +46.2 ps, +139.2 ps |
-| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +13.0 ps | +5.2 ps, +2.7 ps, +8.0 ps |
+| Core clock, SS, 5% OCV, 28 ps setup uncertainty | 0.943 ns | setup slack +42.7 ps (slice), +46.2 ps (xbar), +156.6 ps (top, timed with the partitions' views) | +1.6 ps, +46.2 ps, +156.6 ps |
+| Hold at FF | slack >= 0 at 5 ps (first), 10 ps (second) | +10.1 ps, +8.1 ps, +13.0 ps | +5.1 ps, +2.7 ps, +8.0 ps |
 | Hand-off read back in sign-off's timer | worst setup and hold of every level, mode and corner within 0.5 ps of sign-off, none below zero | all 72 figures equal to sign-off's (0.000 ps), none below zero | the same |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +46.2 ps (func SS), hold +6.4 ps (FF), both modes, pass | setup +46.2 ps (func SS), hold +1.7 ps (FF, at 10 ps), both modes, pass |
-| Data max transition | 120 ps (first), 80 ps (second) | met at every level (worst 119.7, 101.1 and 79.2 ps) | met at every level (79.9, 79.6 and 79.2 ps) |
-| ECO changes | at most 3% of each level's instances | | 286 of 575, 11 of 820, 0 of 364 (added and resized, counted from the databases); no cell moved |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup +46.2 ps (func SS), hold +9.8 ps (FF), both modes, pass | setup +46.2 ps (func SS), hold +4.8 ps (FF, at 10 ps), both modes, pass |
+| Max transition | 120 ps on data (first), 80 ps on every net (second) | met at every level (worst 119.7, 101.1 and 85.7 ps) | met at every level (worst 79.6, 79.6 and 79.4 ps; on no clocked path 78.1, 70.9 and 67.2 ps) |
+| ECO changes | at most 3% of each level's instances | | 284 of 575, 11 of 820, 1 of 375 (added and resized, counted from the databases); no cell moved |
 | Slice throughput, sustained workload | 1.0 quad per cycle | 1.0000 | same RTL |
 | Port-to-queue write | at most 7 cycles | 6 cycles (RTL, held by assertions) | same RTL |
 | Credit return | at most 4 cycles | 3 edges (RTL) | same RTL |
 | Select and pop | one cycle | one cycle; met | same RTL |
-| Cells placed, all levels | about 108,000 | 116,184 after routing (4 x 19,169 + 27,352 + 12,156, taps and fill excluded) | 116,985 (4 x 19,367 + 27,361 + 12,156) |
+| Cells placed, all levels | about 108,000 | 116,559 after routing (4 x 19,169 + 27,352 + 12,531, taps and fill excluded) | 117,361 (4 x 19,367 + 27,361 + 12,532) |
 | Outline | locked die area per level | 9,783.24, 9,627.93, 59,256.85 um2 (goals pass); top 217.728 x 272.160 um (1.25:1) | frozen (frozen check) |
 | Utilization (standard cells with taps, plus macros, over the core) | slice 52%, crossbar 50% | 53.3%, 50.3% after routing | 53.6%, 50.3% |
 | Top channels | at most 12 um | widest 10.80 um | frozen |
-| SLVT share | at most 35% of cells | 4.5%, 4.8%, 2.2% | 4.6%, 4.8%, 2.2% |
-| Hold cells | under 8% of cell area | 4.22%, 3.02%, 6.10% | 4.19%, 3.02%, 6.10% (counted from the databases) |
-| Port skew at the top | 5% of the period (47.2 ps) from the mean | 45.7 ps (SS) | frozen tree |
+| SLVT share | at most 35% of cells | 4.5%, 4.8%, 2.8% | 4.6%, 4.8%, 2.8% |
+| Hold cells | under 8% of cell area | 4.22%, 3.02%, 7.63% | 4.19%, 3.02%, 7.63% (counted from the databases) |
+| Port skew at the top | 5% of the period (47.2 ps) from the mean | 40.5 ps (SS) | frozen tree |
 | Static IR drop, at about 3.0 mW a macro | 2% in a partition, 1% on the top grid | 0.24%, 0.13%, top 0.73% (VDD) | 0.24%, 0.13%, top 0.73% |
 | Layers | partitions M1-M5, top M1-M7 | routed so; sign-off routing passes at every level | the same |
 | DRC, LVS | clean | sign-off drc and lvs pass at every level | the same |
 | Equivalence, netlist to RTL | proved | every level's final netlist (sign-off equiv and rtl) | the same |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29, 26, 29 of 30; 19, 20, 18 of 20 | the same RTL and bench |
-| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 0 of 364 projected changes (no hold end at 10 ps); hold cells 4.22%, 3.02%, 6.10% after | 286, 11 and 0 made |
+| Second stepping projected on the first's base (R5) | within 3% of instances, hold cells under 8% | 236 of 575, 9 of 820, 1 of 375 projected changes (no hold end at 10 ps); hold cells 4.22%, 3.02%, 7.63% after | 284, 11 and 1 made |
 
 The drop analysis charges each macro its Liberty power plus 1.5 mW, about
 3.0 mW a macro on the workload, twice the specification's 1.5 mW, so it is
 the stricter of the two. Power on the workload at TT: 30.2 mW a slice,
-15.0 mW the crossbar, 148.5 mW all levels (r15, first stepping).
+15.0 mW the crossbar, 148.7 mW all levels (r17, first stepping).
 
 ## Status
 
-The RTL is frozen at commit 32bddfb; doc/plan.rst (section RTL freeze) gives
-each level's outline.
+The RTL was frozen at commit 32bddfb (doc/plan.rst, section RTL freeze,
+gives each level's outline). Since then one repair has changed it: a
+`TILE_SIZE` or `SLICE_MAP` write that the APB side refuses while the
+core-reset flag is high no longer lands when the flag falls before the write
+completes (commit dd72db1, with the testbench's `flag_fall_write`). The top
+was laid out again from it; the partitions' RTL is unchanged.
 
 Closed:
 
@@ -77,33 +82,34 @@ Closed:
 - Constraints by mode (func, shift) for every level, in ps, with the port
   budgets counted from the mean clock arrival.
 - The layout flow from synthesis to GDS and partition views at every level
-  (`make layout`, about 13 minutes), with hold at the top repaired at the
-  fast corner alone and a post-route stage that times each corner as
-  sign-off does (doc/plan.rst, section Flow and sign-off timing).
+  (`make layout`), with hold at the top repaired at the fast corner alone and
+  a post-route stage that times each corner as sign-off does (doc/plan.rst,
+  section Flow and sign-off timing).
 - The first stepping, signed off at every level with the release bars in
-  r15 (recorded in r14), with the own checks (scan shift, four-state reset,
-  shares and channels, flat timing, floorplan on the routed layout) and the
-  R5 run.
+  r17 (recorded in r16), with the own checks (scan shift, four-state reset
+  from the shortest legal reset, shares and channels, flat timing, floorplan
+  on the routed layout) and the R5 run.
 - The second stepping of every level: made by `make eco` (eco/ and
   flow/post_route_eco.tcl) within the 3% and 8% bars, with no cell moved,
-  and signed off (signoff/LEVEL_s2.toml) with the release bars in r15, its
-  own checks passing, flat timing across the levels included (hold +1.7 ps
-  at 10 ps). The top's post-route repair aims hold at 18 ps, since flat
-  timing counts the port budgets from the mean of all the registers, whose
-  nearest register arrives 6.3 ps before the top's own reference at FF
-  (runs/r13_record.rst); the top's first stepping then meets the second's
-  figures, so its ECO changes nothing.
+  and signed off (signoff/LEVEL_s2.toml) with the release bars in r17, its
+  own checks passing, flat timing across the levels included (hold +4.8 ps
+  at 10 ps). Its 80 ps transition limit is set on the design
+  (eco/stepping2.sdc), so it holds every net, those on no clocked path (the
+  `scan_en` and `test_mode` trees and the reset ports' nets) included, in the
+  ECO's repair and in sign-off. The timer takes the tightest limit at a pin,
+  so the frozen clock network is held to 80 ps as well, and meets it as
+  built.
 - One extraction for every timing figure: the finish stage and the ECO
   extract the DEF as sign-off does, the partitions' timing views are written
   from that SPEF, and the hand-off carries it with an SDC for each mode and
   corner. The hand-off's read-back in sign-off's timer agrees with sign-off
-  at all 72 figures of r15 (doc/integration.rst, sections Hand-off views
-  and Steppings; tools/README.rst names the tool of each step).
+  at all 72 figures of r17 (doc/integration.rst, sections Hand-off views and
+  Steppings; tools/README.rst names the tool of each step).
 - Content stamps over every input of every stage, synthesis included, and
-  the kit's files; two clean builds of the release commit eeecfad (r14's,
-  brought to eeecfad by its stamps, and r15's) are equal byte for byte at
-  every stage and level of both steppings and in the hand-off (`make
-  compare-builds`, runs/r15_release.rst).
+  the kit's files; two builds of commit f679811 (r16's, brought to it by its
+  stamps, and r17's clean build) are equal byte for byte at every stage and
+  level of both steppings and in the hand-off (`make compare-builds`,
+  runs/r17_release.rst).
 - `make signoff` builds, signs off and checks both steppings; `make handoff`
   builds the hand-off views of both and reads them back, listed in
   doc/integration.rst.
@@ -115,14 +121,25 @@ Releases (each tagged vVERSION as well):
 | 1.0 | bf8f70f | r12 | both steppings of every level signed off with `--release`; hand-off views of both steppings |
 | 1.1 | eeecfad | r15 | views and hand-off on sign-off's extraction, the read-back held to sign-off at every level, mode, corner and stepping, the top rebuilt against the new views with its hold aimed at 18 ps (flat hold of the second stepping +1.7 ps), builds that repeat byte for byte |
 
+Release 1.1 carries the refused holding write that lands. r17 passed the
+release bars on commit f679811, which has no version yet.
+
 Open:
 
 - Nothing in signoff/pending, and no listed miss.
 
 Left as they are:
 
-- The top's port skew is 45.7 ps at SS against its 47.2 ps bar, and its
-  second stepping's worst data transition 79.2 ps against 80 ps.
+- The top's hold cells are 7.63% of its cell area, under the 8% bar and
+  above the plan's 6% aim (r15: 6.10%). With the new RTL the global-route
+  estimate put one end at -9.8 ps, below the -2 ps margin, and the
+  place-and-route tool's hold repair then also padded the ends that met the
+  margin narrowly, 349 cells at that stage (runs/r16_record.rst). The flow
+  was not changed.
+- The top's port skew is 40.5 ps at SS against its 47.2 ps bar, and the
+  second stepping's worst transitions are 79.6, 79.6 and 79.4 ps against
+  80 ps. The slice's second-stepping setup slack is +1.6 ps, since its ECO's
+  slew buffers lie on the input ports' paths.
 - The routing stage's own repair rounds estimate on the place-and-route
   tool's extraction of its database; no figure is reported from them.
 
